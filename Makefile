@@ -1,0 +1,62 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+PARTITIONS = wge_tile wge_dequant
+LEVELS = $(PARTITIONS) wge_top
+
+# ORFS runs from the project root, so every path in the flow is relative to it
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk
+results = build/$(1)/results/asap7/$(1)/base
+
+# Removes a stage's first database when one of its scripts is newer, so that
+# ORFS reruns that stage and every later one.
+define restart
+	@for input in $(3); do \
+	  if [ -f $(call results,$(1))/$(2) ] && [ $$input -nt $(call results,$(1))/$(2) ]; then \
+	    echo "$$input changed: $(1) restarts at $(2)"; rm -f $(call results,$(1))/$(2); \
+	  fi; \
+	done
+endef
+
+floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	flow/lib/session.tcl flow/lib/procs.tcl flow/lib/outline.tcl flow/lib/pdn_partition.tcl scripts/scan_swap.tcl
+place_inputs = scripts/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/report_timing.tcl
+
+.PHONY: synth floorplan place clean test
+synth: $(addprefix synth-,$(PARTITIONS))
+floorplan: $(addprefix floorplan-,$(PARTITIONS))
+place: $(addprefix place-,$(PARTITIONS))
+
+synth-%:
+	$(call orfs,$*) synth
+
+floorplan-%: synth-%
+	$(call restart,$*,2_1_floorplan.odb,$(call floorplan_inputs,$*))
+	$(call orfs,$*) floorplan
+
+place-%: floorplan-%
+	$(call restart,$*,3_1_place_gp_skip_io.odb,$(place_inputs))
+	$(call orfs,$*) place
+
+cts-%: place-%
+	$(call orfs,$*) cts
+
+route-%: cts-%
+	$(call orfs,$*) route
+
+gds-%: route-%
+	$(call orfs,$*) finish
+
+abstract-%: gds-%
+	$(call orfs,$*) generate_abstract
+
+cells-%:
+	$(call orfs,$*) run RUN_SCRIPT=scripts/count_cells.tcl ODB_FILE=$(call results,$*)/$(or $(STAGE),1_synth).odb COUNT_STAGE=$(or $(STAGE),1_synth)
+
+clean-%:
+	rm -rf build/$*
+
+clean: $(addprefix clean-,$(LEVELS))
+
+test:
+	signoff run signoff/wge_top.toml --only lock,design,bench

@@ -1,0 +1,51 @@
+source /opt/signoff/sdc.tcl
+
+# core clock
+create_clock -name core_clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The gradient register files have a typical view only, so their delays get 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# port environment
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Every port is registered at both ends. The top takes 70% of the period and
+# the partition 30%, counted from the mean clock arrival at the registers.
+set outside [at_mean_arrival core_clk]
+set budget 823
+
+# scale writes from the distributor
+set inputs [get_ports {scale_wr_en scale_wr_set scale_wr_beat[*] scale_wr_data[*]}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports {scale_busy[*]}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# partials from the drain arbiter
+set inputs [get_ports {lane?_valid lane?_value[*] lane?_out_ch[*] lane?_in_ch[*] lane?_first lane?_last lane?_parity}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# final values to the statistics
+set outputs [get_ports {lane?_final_valid lane?_final_value[*] lane?_final_out_ch[*]}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# reset and scan
+set inputs [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs

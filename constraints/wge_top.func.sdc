@@ -1,0 +1,119 @@
+# times in ps, capacitance in fF
+
+# core clock
+create_clock -name core_clk -period 1176 [get_pins u_pll/CLK_OUT]
+
+# forwarded clock
+# The operand fabric and the vector unit take both streams on clk_out, so it is a clock of the engine's own and
+# its arrival at the port is what the hand-off states.
+create_generated_clock -name clk_out -source [get_pins u_pll/CLK_OUT] -master_clock core_clk -divide_by 1 \
+  [get_ports clk_out]
+
+# ring clock
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# pll reference
+create_clock -name ref_clk -period 20000 [get_ports ref_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# functional mode
+# test_mode low selects the PLL output and ring_clk at the two clock muxes and releases the PLL clamp.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en low keeps every scan flop on its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The PLL views are written from its figures, not characterized, and the SRAMs (present in flat runs) have a
+# typical view only, so their arcs take 10%.
+foreach pattern {npu_pll fakeram* fakeregfile*} {
+  set typical_only [get_lib_cells -quiet */$pattern]
+  if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# neighbour clock
+# The fabric and the vector unit build their trees to 595 ps from the PLL output, later than the engine's own
+# registers. Every stream port is also timed against that later edge, taking whichever reading of a budget is
+# worse: a stream output must hold until the neighbour's edge, and a stream input may arrive that much later.
+# Before the tree is built the registers are ideal, so the offset is taken from the planned insertion of 500 ps.
+set neighbour_arrival 595
+if {[catch {mean_clock_arrival core_clk} engine_arrival]} {
+  set engine_arrival [tcl::mathfunc::min {*}[lmap scene [get_scenes *] {mean_clock_arrival core_clk [get_name $scene]}]]
+}
+if {$engine_arrival == 0} {
+  set engine_arrival 500
+}
+set neighbour_offset [expr {max(0.0, $neighbour_arrival - $engine_arrival)}]
+
+set core_reference [at_mean_arrival core_clk]
+
+# operand stream
+set operand_inputs [get_ports {op_tdata[*] op_tvalid op_tlast op_tuser[*]}]
+set_input_delay {*}$core_reference -max [expr {590 + $neighbour_offset}] $operand_inputs
+set_input_delay {*}$core_reference -min 0 $operand_inputs
+set_output_delay {*}$core_reference -max 470 [get_ports op_tready]
+set_output_delay {*}$core_reference -min [expr {-$neighbour_offset}] [get_ports op_tready]
+
+# gradient stream
+set gradient_outputs [get_ports {grad_tdata[*] grad_tvalid grad_tlast grad_tuser[*]}]
+set_output_delay {*}$core_reference -max 470 $gradient_outputs
+set_output_delay {*}$core_reference -min [expr {-$neighbour_offset}] $gradient_outputs
+set_input_delay {*}$core_reference -max [expr {590 + $neighbour_offset}] [get_ports grad_tready]
+set_input_delay {*}$core_reference -min 0 [get_ports grad_tready]
+
+# reset
+set_input_delay {*}$core_reference -max 588 [get_ports rst_n]
+set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
+
+# test ports, idle in this mode
+set test_inputs [get_ports {test_clk test_mode scan_en scan_in[*]}]
+set_input_delay {*}$core_reference -max 588 $test_inputs
+set_input_delay {*}$core_reference -min 0 $test_inputs
+set_output_delay {*}$core_reference -max 588 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+
+# register ring
+set ring_reference [at_mean_arrival ring_clk]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_reference -max 4500 $ring_inputs
+set_input_delay {*}$ring_reference -min 0 $ring_inputs
+set_output_delay {*}$ring_reference -max 4500 $ring_outputs
+set_output_delay {*}$ring_reference -min 0 $ring_outputs
+
+# ring and core crossings
+# Control and status pass between ring_clk and core_clk through two-flop synchronizers and a four-phase
+# handshake whose data is held stable while the request is up. The bound keeps each crossing within one core
+# cycle, so the synchronizer sees a settled value, and hold has no meaning between the asynchronous clocks.
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# pll lock
+# LOCK is asynchronous to every engine clock. It reaches the lock qualifier's clear and the ring synchronizer,
+# so only the wire is bounded.
+set_max_delay -ignore_clock_latency 1176 -from [get_pins u_pll/LOCK]
+set_false_path -hold -from [get_pins u_pll/LOCK]
+
+# pll controls
+# DIV and EN change only while RST is held, because the ring node refuses any other write to them, so the PLL
+# never samples them in motion. RST is a ring register that the PLL takes asynchronously. The ring registers
+# and the PLL share no clock, so the wires are bounded and hold is not checked.
+set_max_delay -ignore_clock_latency 1176 -to [get_pins {u_pll/DIV[*] u_pll/EN u_pll/RST}]
+set_false_path -hold -to [get_pins {u_pll/DIV[*] u_pll/EN u_pll/RST}]

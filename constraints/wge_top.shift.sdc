@@ -1,0 +1,65 @@
+# times in ps, capacitance in fF
+
+# test clock
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+
+# forwarded clock
+# The lock gate is open in test mode, so clk_out carries test_clk to the neighbours.
+create_generated_clock -name clk_out -source [get_ports test_clk] -master_clock test_clk -divide_by 1 \
+  [get_ports clk_out]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# shift mode
+# test_mode high puts test_clk on both the core and the ring tree, bypasses the PLL, clamps its RST high and
+# EN low, and opens the lock gate.
+set_case_analysis 1 [get_ports test_mode]
+# scan_en high turns every scan flop to its scan input and opens every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The PLL views are written from its figures, not characterized, and the SRAMs (present in flat runs) have a
+# typical view only, so their arcs take 10%.
+foreach pattern {npu_pll fakeram* fakeregfile*} {
+  set typical_only [get_lib_cells -quiet */$pattern]
+  if {[llength $typical_only]} {
+    set_timing_derate -early 0.90 -cell_delay $typical_only
+    set_timing_derate -late 1.10 -cell_delay $typical_only
+  }
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# every port against test_clk
+set test_reference [at_mean_arrival test_clk]
+set timed_inputs [get_ports {op_tdata[*] op_tvalid op_tlast op_tuser[*] grad_tready ring_clk ring_rst_n ring_in_valid
+  ring_in_data[*] ref_clk rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$test_reference -max 5000 $timed_inputs
+set_input_delay {*}$test_reference -min 0 $timed_inputs
+set timed_outputs [get_ports {op_tready grad_tdata[*] grad_tvalid grad_tlast grad_tuser[*] ring_out_valid
+  ring_out_data[*] scan_out[*]}]
+set_output_delay {*}$test_reference -max 5000 $timed_outputs
+set_output_delay {*}$test_reference -min 0 $timed_outputs
+
+# pll lock
+# LOCK is asynchronous to test_clk and reaches only the lock qualifier's clear and the ring synchronizer, so
+# only the wire is bounded.
+set_max_delay -ignore_clock_latency 1176 -from [get_pins u_pll/LOCK]
+set_false_path -hold -from [get_pins u_pll/LOCK]
+
+# pll divider
+# DIV is a ring register on a scan chain, so it toggles during shift, but the PLL is held in reset by the test
+# clamp and never samples it. The PLL has no clock of the engine's, so the wire is bounded and hold is not
+# checked.
+set_max_delay -ignore_clock_latency 1176 -to [get_pins {u_pll/DIV[*]}]
+set_false_path -hold -to [get_pins {u_pll/DIV[*]}]

@@ -1,0 +1,127 @@
+{
+ "top": "wge_top",
+ "files": [
+  "rtl/wge_pkg.sv",
+  "rtl/lib/wge_clock_gate.sv",
+  "rtl/lib/wge_clock_mux.sv",
+  "rtl/lib/wge_regfile_128x64.sv",
+  "rtl/lib/wge_reset_sync.sv",
+  "rtl/lib/wge_sram_256x32.sv",
+  "rtl/lib/wge_sram_256x64.sv",
+  "rtl/lib/wge_sync.sv",
+  "rtl/common/wge_fp32_add.sv",
+  "rtl/common/wge_fp32_mul.sv",
+  "rtl/common/wge_int_to_fp32.sv",
+  "rtl/common/wge_leading_zeros.sv",
+  "rtl/tile/wge_tile.sv",
+  "rtl/tile/wge_tile_array_control.sv",
+  "rtl/tile/wge_tile_drain.sv",
+  "rtl/tile/wge_tile_mac.sv",
+  "rtl/tile/wge_tile_mac_array.sv",
+  "rtl/tile/wge_tile_operands.sv",
+  "rtl/tile/wge_tile_sequencer.sv",
+  "rtl/dequant/wge_dequant.sv",
+  "rtl/dequant/wge_dequant_lane.sv",
+  "rtl/dequant/wge_dequant_scales.sv",
+  "rtl/top/wge_beat_buffer.sv",
+  "rtl/top/wge_bus_stage.sv",
+  "rtl/top/wge_clocking.sv",
+  "rtl/top/wge_core_registers.sv",
+  "rtl/top/wge_core_reset.sv",
+  "rtl/top/wge_distributor.sv",
+  "rtl/top/wge_drain_arbiter.sv",
+  "rtl/top/wge_fifo.sv",
+  "rtl/top/wge_flag_stage.sv",
+  "rtl/top/wge_grad_output.sv",
+  "rtl/top/wge_input_skid.sv",
+  "rtl/top/wge_lock_qualifier.sv",
+  "rtl/top/wge_max_abs.sv",
+  "rtl/top/wge_ring_node.sv",
+  "rtl/top/wge_ring_registers.sv",
+  "rtl/top/wge_ring_transport.sv",
+  "rtl/top/wge_scale_register.sv",
+  "rtl/top/wge_stats.sv",
+  "rtl/top/wge_top.sv",
+  "ip/npu_pll/npu_pll_stub.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "ref_clk",
+   "period_ns": 20,
+   "target_ns": 20
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 10,
+   "target_ns": 10
+  },
+  {
+   "port": "test_clk",
+   "period_ns": null,
+   "target_ns": 10
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "wge_tb",
+  "files": [
+   "tb/wge_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 10,
+  "timescale": "1ns/1ps",
+  "plusargs": [
+   "+test=smoke",
+   "+test=workload",
+   "+test=tails",
+   "+test=short_jobs",
+   "+test=backpressure",
+   "+test=ring",
+   "+test=fp_special",
+   "+test=reset_core",
+   "+test=reset_ring",
+   "+test=reset_engine",
+   "+test=reset_all",
+   "+test=reset_all +seed=2"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/wge_model.py",
+ "macros": [
+  "npu_pll",
+  "fakeram7_256x32",
+  "fakeram_256x64",
+  "fakeregfile_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/wge_top/config.mk",
+  "sdc": [
+   "constraints/wge_top.func.sdc",
+   "constraints/wge_top.shift.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "macs_per_cycle_per_column",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

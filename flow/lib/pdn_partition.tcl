@@ -1,0 +1,22 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rails on M1 and M2, upright M5 straps, and M6 straps that
+# carry the partition's supply pins for the top to reach from M7. The M5 and
+# M6 pitch of 5.4 um (20 rows) keeps rail current paths under 2.7 um.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The SRAM supply pins are M4 bars under the M5 straps, which pass over the
+# macros, so the macro grid adds only the M4 to M5 vias.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2 2 2 2}
+add_pdn_connect -grid sram -layers {M4 M5}

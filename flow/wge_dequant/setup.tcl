@@ -1,0 +1,6 @@
+# outline
+set ::floor_utilization 0.52
+set ::floor_height 88.56
+
+# scan chains, as scan in and scan out port pairs
+set ::scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}

@@ -1,0 +1,69 @@
+module wge_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic                       head_valid,
+  output logic [WIDTH-1:0]           head_data,
+  output logic [$clog2(DEPTH+1)-1:0] level
+);
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
+
+  logic [POINTER_WIDTH-1:0] write_q;
+  logic [POINTER_WIDTH-1:0] read_q;
+  logic [LEVEL_WIDTH-1:0]   level_q;
+  logic [WIDTH-1:0]         entries_q [DEPTH];
+  logic [DEPTH-1:0]         entry_clk;
+
+  assign head_valid = level_q != '0;
+  assign head_data = entries_q[read_q];
+  assign level = level_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= '0;
+      read_q <= '0;
+      level_q <= '0;
+    end else begin
+      if (push) begin
+        write_q <= write_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : write_q + 1'b1;
+      end
+      if (pop) begin
+        read_q <= read_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : read_q + 1'b1;
+      end
+      level_q <= level_q + LEVEL_WIDTH'(push) - LEVEL_WIDTH'(pop);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    wge_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && write_q == POINTER_WIDTH'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      entries_q[i] <= push_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && push && !pop && level_q == LEVEL_WIDTH'(DEPTH)) begin
+      $error("%m: push into a full fifo");
+    end
+    if (rst_n && pop && level_q == '0) begin
+      $error("%m: pop from an empty fifo");
+    end
+  end
+`endif
+
+endmodule

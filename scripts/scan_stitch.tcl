@@ -1,0 +1,67 @@
+# Stitches every scan flop into the chains named in the level's setup, by
+# location after global placement. The flops are shared out in vertical
+# strips, one strip a chain, with equal counts. Each chain runs up the west
+# half of its strip and down the east half in bands of 2.16 um, so that it
+# starts and ends at the south end, where the partition's scan ports are.
+set block [ord::get_db_block]
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set flops [lsort -real -index 1 $flops]
+set chains [llength $::scan_chains]
+set total [llength $flops]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set strip [lrange $flops $first $last]
+  set middle [lindex $strip [expr {[llength $strip] / 2}] 1]
+
+  set order {}
+  foreach half {west east} {
+    set keyed {}
+    foreach flop $strip {
+      lassign $flop inst x y
+      if {($half eq "west") != ($x < $middle)} {
+        continue
+      }
+      set band [expr {int($y / 2.16)}]
+      set along [expr {$band % 2 ? -$x : $x}]
+      if {$half eq "east"} {
+        set band [expr {-$band}]
+      }
+      lappend keyed [list $band $along $inst]
+    }
+    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+      lappend order [lindex $item 2]
+    }
+  }
+
+  lassign [lindex $::scan_chains $chain] scan_in scan_out
+  set net [[$block findBTerm $scan_in] getNet]
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  # the RTL ties scan_out low until the chain reaches it
+  set port [$block findBTerm $scan_out]
+  set tie_net [$port getNet]
+  $port connect $net
+  foreach iterm [$tie_net getITerms] {
+    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+  }
+  if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} {
+    odb::dbNet_destroy $tie_net
+  }
+
+  utl::report "scan_stitch: $scan_in to $scan_out through [llength $order] flops"
+}

@@ -1,0 +1,39 @@
+include = "signoff/wge_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/wge_top/results/asap7/wge_top/base/1_synth.v"
+odb = "build/wge_top/results/asap7/wge_top/base/6_final.odb"
+gds = "build/wge_top/results/asap7/wge_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wge_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wge_top.shift.sdc"]
+
+[[macro]]
+name = "npu_pll"
+lef = "ip/npu_pll/npu_pll.lef"
+lib = { slow = "ip/npu_pll/npu_pll_ss.lib", typical = "ip/npu_pll/npu_pll_tt.lib", fast = "ip/npu_pll/npu_pll_ff.lib" }
+model = ["ip/npu_pll/npu_pll.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement, so the scan outputs are tied low in the RTL"
