@@ -53,6 +53,9 @@ abstract-%: gds-%
 cells-%:
 	$(call orfs,$*) run RUN_SCRIPT=scripts/count_cells.tcl ODB_FILE=$(call results,$*)/$(or $(STAGE),1_synth).odb COUNT_STAGE=$(or $(STAGE),1_synth)
 
+signoff-%:
+	signoff run signoff/$*.toml
+
 clean-%:
 	rm -rf build/$*
 

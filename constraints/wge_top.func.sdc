@@ -30,9 +30,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The PLL views are written from its figures, not characterized, and the SRAMs (present in flat runs) have a
-# typical view only, so their arcs take 10%.
-foreach pattern {npu_pll fakeram* fakeregfile*} {
+# The PLL views are written from its figures, not characterized. The partitions' abstracts and the SRAMs
+# (present in flat runs) may have a typical view only. Their arcs take 10%, which a view per corner allows too.
+foreach pattern {npu_pll wge_tile wge_dequant fakeram* fakeregfile*} {
   set typical_only [get_lib_cells -quiet */$pattern]
   if {[llength $typical_only]} {
     set_timing_derate -early 0.90 -cell_delay $typical_only
@@ -51,9 +51,10 @@ source /opt/signoff/sdc.tcl
 # registers. Every stream port is also timed against that later edge, taking whichever reading of a budget is
 # worse: a stream output must hold until the neighbour's edge, and a stream input may arrive that much later.
 # Before the tree is built the registers are ideal, so the offset is taken from the planned insertion of 500 ps.
+# With several corners loaded, the earliest corner's mean gives the longest hold requirement and is taken.
 set neighbour_arrival 595
 if {[catch {mean_clock_arrival core_clk} engine_arrival]} {
-  set engine_arrival [tcl::mathfunc::min {*}[lmap scene [get_scenes *] {mean_clock_arrival core_clk [get_name $scene]}]]
+  set engine_arrival [tcl::mathfunc::min {*}[lmap scene [get_scenes *] {mean_clock_arrival core_clk $scene}]]
 }
 if {$engine_arrival == 0} {
   set engine_arrival 500

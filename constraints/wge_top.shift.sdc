@@ -24,9 +24,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The PLL views are written from its figures, not characterized, and the SRAMs (present in flat runs) have a
-# typical view only, so their arcs take 10%.
-foreach pattern {npu_pll fakeram* fakeregfile*} {
+# The PLL views are written from its figures, not characterized. The partitions' abstracts and the SRAMs
+# (present in flat runs) may have a typical view only. Their arcs take 10%, which a view per corner allows too.
+foreach pattern {npu_pll wge_tile wge_dequant fakeram* fakeregfile*} {
   set typical_only [get_lib_cells -quiet */$pattern]
   if {[llength $typical_only]} {
     set_timing_derate -early 0.90 -cell_delay $typical_only

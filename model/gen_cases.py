@@ -127,7 +127,18 @@ def overflow_job(rng, columns):
     scale_out[8] = 0x00000001
     scale_out[9] = 0x80000000
     scale_out[10] = fp32(-1.5)
+    scale_in[7] = 0xFF800001
+    scale_out[20] = model.POSITIVE_INFINITY
+    scale_out[21] = 0x7F800001
+    scale_out[22] = 0xFF800000
+    scale_out[23] = 0x80000001
+    scale_out[26] = power_of_two(126)
     job.scales = scale_out + scale_in
+
+    # rows 15 and 31 reach the largest partial, 2^20, in column 6 of the first K-range
+    job.errors[15, :64] = -128
+    job.errors[31, :64] = -128
+    job.activations[6, :64] = -128
 
     # column 4 has zero partials, so infinite scales give NaN there
     job.activations[4, :] = 0

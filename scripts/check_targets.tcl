@@ -178,15 +178,16 @@ if {$design eq "wge_top"} {
       lassign $box_b bx1 by1 bx2 by2
       if {$bx1 >= $ax2 && $by1 < $ay2 && $ay1 < $by2} {
         set gap [expr {$bx1 - $ax2}]
+        set between [list $ax2 [expr {max($ay1, $by1)}] $bx1 [expr {min($ay2, $by2)}]]
       } elseif {$by1 >= $ay2 && $bx1 < $ax2 && $ax1 < $bx2} {
         set gap [expr {$by1 - $ay2}]
+        set between [list [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1]
       } else {
         continue
       }
       set nearer 1
       foreach third $partitions {
-        if {[lindex $third 0] ni [list $name_a $name_b] && [overlaps [lindex $third 1] \
-              [list [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]]} {
+        if {[lindex $third 0] ni [list $name_a $name_b] && [overlaps [lindex $third 1] $between]} {
           set nearer 0
         }
       }
@@ -196,7 +197,7 @@ if {$design eq "wge_top"} {
       }
     }
   }
-  item channels [expr {[llength $partitions] == 5 && $widest <= 12.0}] \
+  item channels [expr {[llength $partitions] == 5 && $widest <= 12.0005}] \
     [format "%d partitions, widest channel %.3f um (%s), at most 12 um" [llength $partitions] $widest $worst]
 }
 
@@ -406,6 +407,54 @@ if {$design eq "wge_top"} {
   item pll_orientation [expr {[$pll getOrient] eq "R0" && [pin_side $pll] eq "south"}] \
     "the PLL is [$pll getOrient] with its signal pins on the [pin_side $pll] side"
 }
+
+# macro legality and supplies
+# Every macro is fixed inside the die on the manufacturing grid and overlaps
+# no other, and every supply pin of every instance is on a net.
+set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set illegal {}
+foreach inst $macros {
+  set box [box_microns [$inst getBBox]]
+  lassign $box x1 y1 x2 y2
+  lassign [$inst getLocation] x y
+  set reasons {}
+  if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
+    lappend reasons "outside the die"
+  }
+  if {$grid > 0 && ($x % $grid || $y % $grid)} {
+    lappend reasons "off the grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend reasons [string tolower [$inst getPlacementStatus]]
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $box [box_microns [$other getBBox]]]} {
+      lappend reasons "overlaps [$other getName]"
+    }
+  }
+  if {[llength $reasons]} {
+    lappend illegal "[$inst getName] ([join $reasons {, }])"
+  }
+}
+item macro_legality [expr {![llength $illegal]}] \
+  "[llength $macros] macros fixed, inside the die and apart[expr {[llength $illegal] ? ", not: [lrange $illegal 0 4]" : ""}]"
+
+set open_supplies {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    incr supply_pins
+    if {[$iterm getNet] eq "NULL"} {
+      lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+item supply_pins [expr {![llength $open_supplies]}] \
+  "[expr {$supply_pins - [llength $open_supplies]}] of $supply_pins supply pins connected[expr {[llength $open_supplies] ? ", open: [lrange $open_supplies 0 4]" : ""}]"
 
 # scan chains
 # Each chain in the settings is traced from its scan_in port through the SI

@@ -1,6 +1,7 @@
 # Standard cells of the loaded block by threshold voltage, written beside the
-# flow's reports. Physical-only cells (taps, fill, decaps) are left out. Run
-# on its own with: openroad -exit scripts/count_cells.tcl, with ODB_FILE set.
+# flow's reports. Physical-only cells (taps, fill, decaps) are left out.
+# Synthesis runs it as a hook, and make cells-LEVEL STAGE=3_place reads
+# any other stage's database.
 if {[[ord::get_db] getChip] eq "NULL"} {
   read_db $::env(ODB_FILE)
 }

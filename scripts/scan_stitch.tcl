@@ -2,7 +2,7 @@
 # location after global placement. The flops are shared out in vertical
 # strips, one strip a chain, with equal counts. Each chain runs up the west
 # half of its strip and down the east half in bands of 2.16 um, so that it
-# starts and ends at the south end, where the partition's scan ports are.
+# starts and ends at the strip's south end, near a tile's scan ports.
 set block [ord::get_db_block]
 
 set flops {}

@@ -24,11 +24,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoi
       }
     } elseif {[get_property $pin direction] ne "output"} {
       continue
-    } elseif {[$pin instance] eq [$start instance]} {
-    } elseif {[regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]} {
-      incr buffers
-    } else {
-      incr depth
+    } elseif {[$pin instance] ne [$start instance]} {
+      if {[regexp {^(BUF|INV|HB)} [get_property [$pin instance] ref_name]]} {
+        incr buffers
+      } else {
+        incr depth
+      }
     }
     if {[$pin is_top_level_port]} {
       set net [get_nets [get_full_name $pin]]

@@ -71,9 +71,12 @@ module wge_fp32_mul (
   end
 
   // carry-save tree, 13 rows to 2 in five levels
-  function automatic logic [1:0][47:0] add3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
-    add3[0] = x ^ y ^ z;
-    add3[1] = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]), 1'b0};
+  function automatic logic [47:0] sum3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    sum3 = x ^ y ^ z;
+  endfunction
+
+  function automatic logic [47:0] carry3(input logic [47:0] x, input logic [47:0] y, input logic [47:0] z);
+    carry3 = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]), 1'b0};
   endfunction
 
   logic [8:0][47:0] level1;
@@ -84,18 +87,23 @@ module wge_fp32_mul (
 
   always_comb begin
     for (int group = 0; group < 4; group++) begin
-      level1[2*group +: 2] = add3(partial[3*group], partial[3*group+1], partial[3*group+2]);
+      level1[2*group] = sum3(partial[3*group], partial[3*group+1], partial[3*group+2]);
+      level1[2*group+1] = carry3(partial[3*group], partial[3*group+1], partial[3*group+2]);
     end
     level1[8] = partial[12];
     for (int group = 0; group < 3; group++) begin
-      level2[2*group +: 2] = add3(level1[3*group], level1[3*group+1], level1[3*group+2]);
+      level2[2*group] = sum3(level1[3*group], level1[3*group+1], level1[3*group+2]);
+      level2[2*group+1] = carry3(level1[3*group], level1[3*group+1], level1[3*group+2]);
     end
     for (int group = 0; group < 2; group++) begin
-      level3[2*group +: 2] = add3(level2[3*group], level2[3*group+1], level2[3*group+2]);
+      level3[2*group] = sum3(level2[3*group], level2[3*group+1], level2[3*group+2]);
+      level3[2*group+1] = carry3(level2[3*group], level2[3*group+1], level2[3*group+2]);
     end
-    level4[1:0] = add3(level3[0], level3[1], level3[2]);
+    level4[0] = sum3(level3[0], level3[1], level3[2]);
+    level4[1] = carry3(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];
-    level5 = add3(level4[0], level4[1], level4[2]);
+    level5[0] = sum3(level4[0], level4[1], level4[2]);
+    level5[1] = carry3(level4[0], level4[1], level4[2]);
   end
 
   // stage 1: product in carry-save form, exponent sum, special cases

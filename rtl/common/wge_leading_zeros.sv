@@ -6,35 +6,37 @@ module wge_leading_zeros #(
   output logic                       zero
 );
 
-  // binary tree, level n merges groups of 2^n bits
+  localparam int WIDTH = 1 << LEVELS;
+  localparam int GROUPS = 2 * WIDTH - 1;
+
+  // binary tree, level n merges pairs of groups from level n - 1 and starts at
+  // index 2 WIDTH - 2 (WIDTH >> n), the last group is the whole value
+  wire [GROUPS-1:0]        group_zero;
+  wire [GROUPS*LEVELS-1:0] group_count;
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
+    assign group_zero[bit_index] = !value[bit_index];
+    assign group_count[bit_index*LEVELS +: LEVELS] = '0;
+  end
+
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
-    localparam int GROUPS = 1 << (LEVELS - level);
+    localparam int FIRST = 2 * WIDTH - 2 * (WIDTH >> level);
+    localparam int BELOW = 2 * WIDTH - 2 * (WIDTH >> (level - 1));
+    localparam logic [LEVELS-1:0] LEVEL_BIT = 1 << (level - 1);
 
-    logic [GROUPS-1:0]            group_zero;
-    logic [GROUPS-1:0][level-1:0] group_count;
+    for (genvar group = 0; group < (WIDTH >> level); group++) begin : g_group
+      localparam int HERE = FIRST + group;
+      localparam int HIGH = BELOW + 2 * group + 1;
+      localparam int LOW = BELOW + 2 * group;
 
-    if (level == 1) begin : g_pair
-      always_comb begin
-        for (int group = 0; group < GROUPS; group++) begin
-          group_zero[group] = !(value[2*group+1] || value[2*group]);
-          group_count[group] = !value[2*group+1];
-        end
-      end
-    end else begin : g_merge
-      always_comb begin
-        for (int group = 0; group < GROUPS; group++) begin
-          group_zero[group] = g_level[level-1].group_zero[2*group+1] && g_level[level-1].group_zero[2*group];
-          if (g_level[level-1].group_zero[2*group+1]) begin
-            group_count[group] = {1'b1, g_level[level-1].group_count[2*group]};
-          end else begin
-            group_count[group] = {1'b0, g_level[level-1].group_count[2*group+1]};
-          end
-        end
-      end
+      assign group_zero[HERE] = group_zero[HIGH] && group_zero[LOW];
+      assign group_count[HERE*LEVELS +: LEVELS] = group_zero[HIGH]
+                                                  ? group_count[LOW*LEVELS +: LEVELS] | LEVEL_BIT
+                                                  : group_count[HIGH*LEVELS +: LEVELS];
     end
   end
 
-  assign count = g_level[LEVELS].group_count[0];
-  assign zero = g_level[LEVELS].group_zero[0];
+  assign count = group_count[(GROUPS-1)*LEVELS +: LEVELS];
+  assign zero = group_zero[GROUPS-1];
 
 endmodule

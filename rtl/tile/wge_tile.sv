@@ -223,8 +223,8 @@ module wge_tile
   );
 
   // operand registers and multiply-accumulate array
-  logic [TILE_ROWS-1:0][7:0]                     error_operand;
-  logic [TILE_COLUMNS-1:0][7:0]                  activation_operand;
+  logic [1:0][TILE_ROWS-1:0][7:0]                error_operand;
+  logic [1:0][TILE_COLUMNS-1:0][7:0]             activation_operand;
   logic [TILE_ROWS-1:0][TILE_COLUMNS-1:0][31:0] accumulator;
 
   wge_tile_operands u_operands (

@@ -3,8 +3,8 @@ module wge_tile_mac_array
 (
   input  logic                                     clk,
   input  logic                                     scan_en,
-  input  logic [TILE_ROWS-1:0][7:0]                 error_operand,
-  input  logic [TILE_COLUMNS-1:0][7:0]              activation_operand,
+  input  logic [1:0][TILE_ROWS-1:0][7:0]            error_operand,
+  input  logic [1:0][TILE_COLUMNS-1:0][7:0]         activation_operand,
   input  logic                                     accumulate,
   input  logic                                     accumulate_first,
   output logic [TILE_ROWS-1:0][TILE_COLUMNS-1:0][31:0] accumulator
@@ -15,8 +15,8 @@ module wge_tile_mac_array
       wge_tile_mac u_mac (
         .clk         (clk),
         .scan_en     (scan_en),
-        .error       (error_operand[row]),
-        .activation  (activation_operand[column]),
+        .error       (error_operand[2*column/TILE_COLUMNS][row]),
+        .activation  (activation_operand[row/2][column]),
         .accumulate  (accumulate),
         .first       (accumulate_first),
         .accumulator (accumulator[row][column])

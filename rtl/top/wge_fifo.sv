@@ -19,11 +19,11 @@ module wge_fifo #(
   logic [POINTER_WIDTH-1:0] write_q;
   logic [POINTER_WIDTH-1:0] read_q;
   logic [LEVEL_WIDTH-1:0]   level_q;
-  logic [WIDTH-1:0]         entries_q [DEPTH];
+  logic [WIDTH-1:0]         entries [DEPTH];
   logic [DEPTH-1:0]         entry_clk;
 
   assign head_valid = level_q != '0;
-  assign head_data = entries_q[read_q];
+  assign head_data = entries[read_q];
   assign level = level_q;
 
   always_ff @(posedge clk) begin
@@ -43,6 +43,8 @@ module wge_fifo #(
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_entry
+    logic [WIDTH-1:0] entry_q;
+
     wge_clock_gate u_gate (
       .clk         (clk),
       .enable      (push && write_q == POINTER_WIDTH'(i)),
@@ -51,8 +53,10 @@ module wge_fifo #(
     );
 
     always_ff @(posedge entry_clk[i]) begin
-      entries_q[i] <= push_data;
+      entry_q <= push_data;
     end
+
+    assign entries[i] = entry_q;
   end
 
 `ifndef SYNTHESIS

@@ -22,7 +22,7 @@ module wge_max_abs (
 );
 
   // channel 8t + i is held in tile bank t, entry i
-  logic [3:0][7:0][30:0] maximum_q;
+  logic [3:0][7:0][30:0] maximum;
   logic [3:0][7:0]       seen_q;
 
   // update stage, compared one cycle after the beat was packed
@@ -52,7 +52,7 @@ module wge_max_abs (
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      bank_read[t] = maximum_q[t][select];
+      bank_read[t] = maximum[t][select];
       bank_seen[t] = seen_q[t][select];
       larger[t] = !bank_seen[t] || pending_magnitude_q[t] > bank_read[t];
     end
@@ -63,7 +63,7 @@ module wge_max_abs (
   // next-scale beat m holds channels 4m..4m+3
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      send_magnitude[j] = maximum_q[send_beat[2:1]][{send_beat[0], 2'(j)}];
+      send_magnitude[j] = maximum[send_beat[2:1]][{send_beat[0], 2'(j)}];
     end
   end
 
@@ -86,6 +86,8 @@ module wge_max_abs (
     assign bank_data = write_valid ? write_value : pending_magnitude_q[t];
 
     for (genvar i = 0; i < 8; i++) begin : gen_entry
+      logic [30:0] maximum_q;
+
       wge_clock_gate u_gate (
         .clk         (clk),
         .enable      (write_enable[t][i]),
@@ -94,8 +96,10 @@ module wge_max_abs (
       );
 
       always_ff @(posedge entry_clk[t][i]) begin
-        maximum_q[t][i] <= bank_data;
+        maximum_q <= bank_data;
       end
+
+      assign maximum[t][i] = maximum_q;
     end
   end
 

@@ -17,6 +17,8 @@ module wge_scale_register (
 
   // one quarter of the beat a cycle, lowest first
   for (genvar q = 0; q < 4; q++) begin : gen_quarter
+    logic [63:0] quarter_q;
+
     wge_clock_gate u_gate (
       .clk         (clk),
       .enable      (part_valid && part_index == 2'(q)),
@@ -25,8 +27,10 @@ module wge_scale_register (
     );
 
     always_ff @(posedge part_clk[q]) begin
-      scale_wr_data[64*q +: 64] <= part_data;
+      quarter_q <= part_data;
     end
+
+    assign scale_wr_data[64*q +: 64] = quarter_q;
   end
 
   always_ff @(posedge part_clk[3]) begin
