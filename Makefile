@@ -8,16 +8,11 @@ LEVELS = $(PARTITIONS) wge_top
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk
 results = build/$(1)/results/asap7/$(1)/base
 
-# Removes a stage's first database when one of its scripts is newer, so that
-# ORFS reruns that stage and every later one.
-define restart
-	@for input in $(3); do \
-	  if [ -f $(call results,$(1))/$(2) ] && [ $$input -nt $(call results,$(1))/$(2) ]; then \
-	    echo "$$input changed: $(1) restarts at $(2)"; rm -f $(call results,$(1))/$(2); \
-	  fi; \
-	done
-endef
+# Keeps or removes a stage's results by the content of its inputs, not their dates
+restart = @sh scripts/keep_stage.sh $(call results,$(1)) $(2) $(3)
 
+synth_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES print-SDC_FILE 2>/dev/null | sed -n 's/^[A-Z_]*: //p') \
+	flow/common.mk flow/$(1)/config.mk
 floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
 	flow/lib/session.tcl flow/lib/procs.tcl flow/lib/outline.tcl flow/lib/pdn_partition.tcl scripts/scan_swap.tcl
 place_inputs = scripts/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/report_timing.tcl
@@ -28,14 +23,15 @@ floorplan: $(addprefix floorplan-,$(PARTITIONS))
 place: $(addprefix place-,$(PARTITIONS))
 
 synth-%:
+	$(call restart,$*,1,$(call synth_inputs,$*))
 	$(call orfs,$*) synth
 
 floorplan-%: synth-%
-	$(call restart,$*,2_1_floorplan.odb,$(call floorplan_inputs,$*))
+	$(call restart,$*,2,$(call floorplan_inputs,$*))
 	$(call orfs,$*) floorplan
 
 place-%: floorplan-%
-	$(call restart,$*,3_1_place_gp_skip_io.odb,$(place_inputs))
+	$(call restart,$*,3,$(place_inputs))
 	$(call orfs,$*) place
 
 cts-%: place-%

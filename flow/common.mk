@@ -42,7 +42,4 @@ export PDN_TCL = flow/lib/pdn_partition.tcl
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/lib/place_repair.tcl
-
-# legalization after the repair costs the repaired paths up to 20 ps
-export SETUP_SLACK_MARGIN = 20
 export POST_DETAIL_PLACE_TCL = flow/lib/report_timing.tcl

@@ -1,8 +1,7 @@
-# Holds a placed level and its flow settings to the floorplan and scan
-# targets, one line per item, and exits with 1 if any item fails.
-#   CHECK_DB=build/wge_tile/results/asap7/wge_tile/base/3_3_place_gp.odb openroad -no_init -exit scripts/check_targets.tcl
-# CHECK_FLOW names another settings folder (default flow/<design>), and a
-# DEF needs CHECK_LEFS, the technology LEF first.
+# usage, from the project root:
+#   CHECK_DB=build/wge_tile/results/asap7/wge_tile/base/3_place.odb openroad -no_init -exit scripts/check_targets.tcl
+# CHECK_FLOW names a settings folder other than flow/<design>, and a DEF
+# needs CHECK_LEFS, the technology LEF first.
 
 set failures 0
 proc item {name passed text} {
@@ -115,8 +114,8 @@ while {[llength $pending]} {
 
 # targets
 # Utilization counts standard cells and macros over the core, taps and fill
-# left out, at global placement. It may lie 1 point under or 3 points over the
-# starting figure, which placement's tie cells and scan flops raise a little.
+# left out. After placement it may lie 1 point under or 3 points over the
+# starting figure, which tie cells and repair buffers raise a little.
 set targets {
   wge_tile {utilization 54 chains 3 signal_layer M6 supply_layer M6}
   wge_dequant {utilization 52 chains 2 signal_layer M6 supply_layer M6}

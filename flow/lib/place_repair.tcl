@@ -1,4 +1,6 @@
 # Setup repair after electrical repair, while cells are still unlegalized.
 # The stock flow repairs setup only once the clock tree is built, and
 # synthesis maps to LVT and RVT, so this is where SLVT first comes in.
-repair_timing_helper -setup
+# Legalization then costs the repaired paths up to 20 ps, so repair aims
+# 20 ps above zero.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose

@@ -15,6 +15,7 @@ export VERILOG_FILES = rtl/wge_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(
                        $(if $(DEQUANT_LIB),,$(sort $(wildcard rtl/dequant/*.sv))) \
                        $(sort $(wildcard rtl/top/*.sv)) ip/npu_pll/npu_pll_stub.v
 export SYNTH_BLACKBOXES = $(if $(TILE_LIB),,wge_tile) $(if $(DEQUANT_LIB),,wge_dequant) npu_pll
+export SYNTH_CANONICALIZE_TCL = flow/wge_top/blackboxes.tcl
 export SDC_FILE = constraints/wge_top.func.sdc
 
 # partition abstracts and the PLL

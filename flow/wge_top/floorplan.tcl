@@ -36,8 +36,10 @@ place_macro -macro_name $pll -location [list $pll_x $pll_y] -orientation R0 -exa
 set keepout [list [expr {$pll_x - $::pll_halo}] [expr {$pll_y - $::pll_halo}] $width $height]
 
 # dequantizer
-# It heads the east column with its pins facing west into the spine, centred
-# on the spine unless the clocking logic under the PLL halo needs the room.
+# It stands in the east column on the spine, taking partials from the spine
+# on its west edge and handing final values to the statistics strip on its
+# east edge. It is centred on the spine unless the clocking logic under the
+# PLL halo needs the room.
 lassign [size_of wge_dequant] dequant_width dequant_height
 set dequant [lindex [instances_of wge_dequant] 0]
 set dequant_x [expr {$east_column + $tile_width + $::channel}]
@@ -76,6 +78,16 @@ foreach row [$block getRows] {
   set sites [expr {([lindex $to_dbu 0] - $x) / $pitch}]
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $pitch
+  }
+}
+
+# edge rows
+# The rails of the rows on the north and south die edges straddle the edge,
+# where pdngen drops their vias, so those two rows are removed.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == round($height * $dbu)} {
+    odb::dbRow_destroy $row
   }
 }
 

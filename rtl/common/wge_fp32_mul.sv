@@ -32,41 +32,30 @@ module wge_fp32_mul (
   // radix-4 booth rows of the significand product
   // Sign extension uses the usual constant-one prefix, and the +1 of a negative
   // row sits in the free low bits of the next row. Row 12 is never negative.
-  logic [23:0]       a_significand;
-  logic [26:0]       b_digits;
-  logic [12:0][47:0] partial;
+  logic [23:0]      a_significand;
+  logic [26:0]      b_digits;
+  wire [12:0][47:0] partial;
 
   assign a_significand = {1'b1, a[22:0]};
   assign b_digits = {2'b00, 1'b1, b[22:0], 1'b0};
 
-  always_comb begin
+  for (genvar row = 0; row < 13; row++) begin : g_row
     logic        one;
     logic        two;
     logic        negative;
-    logic        previous_negative;
-    logic [24:0] selected;
+    logic [24:0] magnitude;
 
-    previous_negative = 1'b0;
-    for (int row = 0; row < 13; row++) begin
-      one = b_digits[2*row+1] ^ b_digits[2*row];
-      two = (b_digits[2*row+2] && !b_digits[2*row+1] && !b_digits[2*row])
-            || (!b_digits[2*row+2] && b_digits[2*row+1] && b_digits[2*row]);
-      negative = b_digits[2*row+2];
-      if (one) begin
-        selected = {1'b0, a_significand};
-      end else if (two) begin
-        selected = {a_significand, 1'b0};
-      end else begin
-        selected = 25'd0;
-      end
-      selected = selected ^ {25{negative}};
-      if (row == 0) begin
-        partial[row] = {20'd0, !negative, negative, negative, selected};
-      end else begin
-        partial[row] = ({21'd0, 1'b1, !negative, selected} << (2 * row))
-                       | (48'(previous_negative) << (2 * row - 2));
-      end
-      previous_negative = negative;
+    assign one = b_digits[2*row+1] ^ b_digits[2*row];
+    assign two = (b_digits[2*row+2] && !b_digits[2*row+1] && !b_digits[2*row])
+                 || (!b_digits[2*row+2] && b_digits[2*row+1] && b_digits[2*row]);
+    assign negative = b_digits[2*row+2];
+    assign magnitude = one ? {1'b0, a_significand} : two ? {a_significand, 1'b0} : 25'd0;
+
+    if (row == 0) begin : g_first
+      assign partial[row] = {20'd0, !negative, negative, negative, magnitude ^ {25{negative}}};
+    end else begin : g_next
+      assign partial[row] = ({21'd0, 1'b1, !negative, magnitude ^ {25{negative}}} << (2 * row))
+                            | (48'(b_digits[2*row]) << (2 * row - 2));
     end
   end
 
@@ -79,32 +68,33 @@ module wge_fp32_mul (
     carry3 = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]), 1'b0};
   endfunction
 
-  logic [8:0][47:0] level1;
-  logic [5:0][47:0] level2;
-  logic [3:0][47:0] level3;
-  logic [2:0][47:0] level4;
-  logic [1:0][47:0] level5;
+  wire [8:0][47:0] level1;
+  wire [5:0][47:0] level2;
+  wire [3:0][47:0] level3;
+  wire [2:0][47:0] level4;
+  wire [1:0][47:0] level5;
 
-  always_comb begin
-    for (int group = 0; group < 4; group++) begin
-      level1[2*group] = sum3(partial[3*group], partial[3*group+1], partial[3*group+2]);
-      level1[2*group+1] = carry3(partial[3*group], partial[3*group+1], partial[3*group+2]);
-    end
-    level1[8] = partial[12];
-    for (int group = 0; group < 3; group++) begin
-      level2[2*group] = sum3(level1[3*group], level1[3*group+1], level1[3*group+2]);
-      level2[2*group+1] = carry3(level1[3*group], level1[3*group+1], level1[3*group+2]);
-    end
-    for (int group = 0; group < 2; group++) begin
-      level3[2*group] = sum3(level2[3*group], level2[3*group+1], level2[3*group+2]);
-      level3[2*group+1] = carry3(level2[3*group], level2[3*group+1], level2[3*group+2]);
-    end
-    level4[0] = sum3(level3[0], level3[1], level3[2]);
-    level4[1] = carry3(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    level5[0] = sum3(level4[0], level4[1], level4[2]);
-    level5[1] = carry3(level4[0], level4[1], level4[2]);
+  for (genvar group = 0; group < 4; group++) begin : g_level1
+    assign level1[2*group] = sum3(partial[3*group], partial[3*group+1], partial[3*group+2]);
+    assign level1[2*group+1] = carry3(partial[3*group], partial[3*group+1], partial[3*group+2]);
   end
+  assign level1[8] = partial[12];
+
+  for (genvar group = 0; group < 3; group++) begin : g_level2
+    assign level2[2*group] = sum3(level1[3*group], level1[3*group+1], level1[3*group+2]);
+    assign level2[2*group+1] = carry3(level1[3*group], level1[3*group+1], level1[3*group+2]);
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_level3
+    assign level3[2*group] = sum3(level2[3*group], level2[3*group+1], level2[3*group+2]);
+    assign level3[2*group+1] = carry3(level2[3*group], level2[3*group+1], level2[3*group+2]);
+  end
+
+  assign level4[0] = sum3(level3[0], level3[1], level3[2]);
+  assign level4[1] = carry3(level3[0], level3[1], level3[2]);
+  assign level4[2] = level3[3];
+  assign level5[0] = sum3(level4[0], level4[1], level4[2]);
+  assign level5[1] = carry3(level4[0], level4[1], level4[2]);
 
   // stage 1: product in carry-save form, exponent sum, special cases
   logic [47:0] product_sum_1;

@@ -55,9 +55,9 @@ module wge_tile
   logic        stall;
   logic        reset_n;
 
-  // The port registers clear from the pin so that a transfer in the first
-  // cycle after reset is taken. Everything behind them uses the registered
-  // copy.
+  // The port registers clear from the pin, so that the ports go quiet in the
+  // first cycle of reset and take a transfer in the first cycle after it.
+  // Everything behind them uses the registered copy.
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -252,6 +252,7 @@ module wge_tile
   wge_tile_drain u_drain (
     .clk                  (clk),
     .rst_n                (reset_n),
+    .port_rst_n           (rst_n),
     .scan_en              (scan_en),
     .stall                (stall),
     .handoff              (handoff),
@@ -274,7 +275,7 @@ module wge_tile
 
   // bank release port
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!rst_n) begin
       bank_release <= 1'b0;
     end else begin
       bank_release <= release_valid;

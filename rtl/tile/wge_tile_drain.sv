@@ -3,6 +3,7 @@ module wge_tile_drain
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  input  logic                                     port_rst_n,
   input  logic                                     scan_en,
 
   input  logic                                     stall,
@@ -114,7 +115,7 @@ module wge_tile_drain
 
   // drain port
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!port_rst_n) begin
       drain_valid <= 1'b0;
     end else begin
       drain_valid <= capture;

@@ -20,30 +20,38 @@ module wge_beat_buffer #(
   localparam int INDEX_WIDTH = $clog2(WORDS);
 
   logic                   busy_q;
-  logic [INDEX_WIDTH-1:0] index_q;
+  logic [WORDS-1:0]       select_q;
   logic [WORD_WIDTH-1:0]  words_q [WORDS];
   logic [TAG_WIDTH-1:0]   tag_q;
   logic                   load_clk;
 
   // a new beat may load in the cycle that sends the last word
-  assign word_last = index_q == INDEX_WIDTH'(WORDS - 1);
+  assign word_last = select_q[WORDS-1];
   assign ready = !busy_q || word_last;
 
   assign word_valid = busy_q;
-  assign word_index = index_q;
-  assign word_data = words_q[index_q];
   assign word_tag = tag_q;
+
+  // one-hot word select
+  always_comb begin
+    word_data = '0;
+    word_index = '0;
+    for (int n = 0; n < WORDS; n++) begin
+      word_data = word_data | (words_q[n] & {WORD_WIDTH{select_q[n]}});
+      word_index = word_index | (INDEX_WIDTH'(n) & {INDEX_WIDTH{select_q[n]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
-      index_q <= '0;
+      select_q <= WORDS'(1);
     end else if (load) begin
       busy_q <= 1'b1;
-      index_q <= '0;
+      select_q <= WORDS'(1);
     end else if (busy_q) begin
       busy_q <= !word_last;
-      index_q <= index_q + 1'b1;
+      select_q <= {select_q[WORDS-2:0], select_q[WORDS-1]};
     end
   end
 

@@ -356,6 +356,19 @@ module wge_distributor
     end
   end
 
+  // quarter of a scale beat for the serial scale bus
+  logic [3:0]  quarter_select;
+  logic [63:0] scale_quarter;
+
+  assign quarter_select = 4'b1 << quarter_q;
+
+  always_comb begin
+    scale_quarter = '0;
+    for (int q = 0; q < 4; q++) begin
+      scale_quarter = scale_quarter | (beat_data[64*q +: 64] & {64{quarter_select[q]}});
+    end
+  end
+
   // output registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -387,7 +400,7 @@ module wge_distributor
     scale_part_set <= parity_q;
     scale_part_beat <= scale_beat_q;
     scale_part_index <= quarter_q;
-    scale_part_data <= beat_data[64*quarter_q +: 64];
+    scale_part_data <= scale_quarter;
   end
 
 endmodule

@@ -13,30 +13,36 @@ module wge_fifo #(
   output logic [$clog2(DEPTH+1)-1:0] level
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
 
-  logic [POINTER_WIDTH-1:0] write_q;
-  logic [POINTER_WIDTH-1:0] read_q;
-  logic [LEVEL_WIDTH-1:0]   level_q;
-  logic [WIDTH-1:0]         entries [DEPTH];
-  logic [DEPTH-1:0]         entry_clk;
+  // one-hot pointers, so the read side is an and-or rather than a mux tree
+  logic [DEPTH-1:0]       write_q;
+  logic [DEPTH-1:0]       read_q;
+  logic [LEVEL_WIDTH-1:0] level_q;
+  logic [WIDTH-1:0]       entries [DEPTH];
+  logic [DEPTH-1:0]       entry_clk;
 
   assign head_valid = level_q != '0;
-  assign head_data = entries[read_q];
   assign level = level_q;
+
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entries[i] & {WIDTH{read_q[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= '0;
-      read_q <= '0;
+      write_q <= DEPTH'(1);
+      read_q <= DEPTH'(1);
       level_q <= '0;
     end else begin
       if (push) begin
-        write_q <= write_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : write_q + 1'b1;
+        write_q <= {write_q[DEPTH-2:0], write_q[DEPTH-1]};
       end
       if (pop) begin
-        read_q <= read_q == POINTER_WIDTH'(DEPTH - 1) ? '0 : read_q + 1'b1;
+        read_q <= {read_q[DEPTH-2:0], read_q[DEPTH-1]};
       end
       level_q <= level_q + LEVEL_WIDTH'(push) - LEVEL_WIDTH'(pop);
     end
@@ -47,7 +53,7 @@ module wge_fifo #(
 
     wge_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_q == POINTER_WIDTH'(i)),
+      .enable      (push && write_q[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[i])
     );

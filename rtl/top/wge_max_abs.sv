@@ -25,45 +25,60 @@ module wge_max_abs (
   logic [3:0][7:0][30:0] maximum;
   logic [3:0][7:0]       seen_q;
 
-  // update stage, compared one cycle after the beat was packed
-  logic             pending_q;
-  logic [2:0]       pending_index_q;
+  // update stage, compared one cycle after the beat was packed; the entry
+  // select is held one-hot and zero when idle, so it ORs with the issue select
+  logic [7:0]       pending_select_q;
   logic [3:0][30:0] pending_magnitude_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_q <= 1'b0;
+      pending_select_q <= '0;
     end else begin
-      pending_q <= update_valid;
+      pending_select_q <= {8{update_valid}} & (8'b1 << update_index);
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_index_q <= update_index;
     pending_magnitude_q <= update_magnitude;
   end
 
-  logic [2:0]       select;
+  // one-hot selects keep the wide reads to and-or trees
+  logic [7:0]       select;
+  logic [3:0]       read_bank;
+  logic [7:0]       send_select;
   logic [3:0][30:0] bank_read;
   logic [3:0]       bank_seen;
   logic [3:0]       larger;
 
-  assign select = read_active ? read_channel[2:0] : pending_index_q;
+  assign select = pending_select_q | ({8{read_active}} & (8'b1 << read_channel[2:0]));
+  assign read_bank = 4'b1 << read_channel[4:3];
+  assign send_select = 8'b1 << send_beat;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      bank_read[t] = maximum[t][select];
-      bank_seen[t] = seen_q[t][select];
+      bank_read[t] = '0;
+      for (int i = 0; i < 8; i++) begin
+        bank_read[t] = bank_read[t] | (maximum[t][i] & {31{select[i]}});
+      end
+      bank_seen[t] = |(seen_q[t] & select);
       larger[t] = !bank_seen[t] || pending_magnitude_q[t] > bank_read[t];
     end
   end
 
-  assign read_magnitude = bank_seen[read_channel[4:3]] ? bank_read[read_channel[4:3]] : 31'd0;
+  always_comb begin
+    read_magnitude = '0;
+    for (int t = 0; t < 4; t++) begin
+      read_magnitude = read_magnitude | (bank_read[t] & {31{read_bank[t] && bank_seen[t]}});
+    end
+  end
 
   // next-scale beat m holds channels 4m..4m+3
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      send_magnitude[j] = maximum[send_beat[2:1]][{send_beat[0], 2'(j)}];
+      send_magnitude[j] = '0;
+      for (int m = 0; m < 8; m++) begin
+        send_magnitude[j] = send_magnitude[j] | (maximum[m / 2][4 * (m % 2) + j] & {31{send_select[m]}});
+      end
     end
   end
 
@@ -74,7 +89,7 @@ module wge_max_abs (
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int i = 0; i < 8; i++) begin
-        write_enable[t][i] = (pending_q && pending_index_q == 3'(i) && larger[t])
+        write_enable[t][i] = (pending_select_q[i] && larger[t])
                           || (write_valid && write_channel == 5'(8*t + i));
       end
     end
