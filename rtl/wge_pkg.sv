@@ -1,7 +1,7 @@
 package wge_pkg;
 
   // array size
-  localparam int TILE_COLUMNS = 8;
+  localparam int TILE_COLUMNS = 6;
   localparam int TILE_ROWS = 4;
   localparam int TILES = 4;
   localparam int LANES = 2;
