@@ -4,8 +4,9 @@ export FLOW_HOME
 PARTITIONS = wge_tile wge_dequant
 LEVELS = $(PARTITIONS) wge_top
 
-# ORFS runs from the project root, so every path in the flow is relative to it
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk
+# ORFS runs from the project root, so every path in the flow is relative to it.
+# Its stages are not safe to run in parallel, so each level gets -j1 even under make -j2.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk
 results = build/$(1)/results/asap7/$(1)/base
 
 # Keeps or removes a stage's results by the content of its inputs, not their dates

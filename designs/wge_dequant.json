@@ -86,6 +86,9 @@
  "spec": "doc/specification.rst",
  "model": "model/wge_model.py",
  "macros": [
+  "npu_pll",
+  "fakeram7_256x32",
+  "fakeram_256x64",
   "fakeregfile_128x64"
  ],
  "platform": "asap7",

@@ -86,8 +86,10 @@
  "spec": "doc/specification.rst",
  "model": "model/wge_model.py",
  "macros": [
+  "npu_pll",
   "fakeram7_256x32",
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "fakeregfile_128x64"
  ],
  "platform": "asap7",
  "flow": {

@@ -29,6 +29,10 @@ module wge_tb;
   // answers that must not wait on the core, in ring edges after the last request flit
   localparam int PROMPT_EDGES = 8;
 
+  // LOCK takes two edges through the qualifier's synchronizer, the qualifier counts 64 PLL cycles,
+  // and the lock gate passes the edge after it sets, so clk_out starts on this PLL edge after LOCK
+  localparam int QUALIFY_EDGES = 67;
+
   // ports
   logic [255:0] op_tdata;
   logic         op_tvalid;
@@ -114,10 +118,25 @@ module wge_tb;
   end
 
   initial begin
+    // The reference stays at 50 MHz whatever +period_ns says, because a run for a
+    // partition passes that partition's clock, which the PLL makes from this reference.
     ref_period = 20.0;
-    void'($value$plusargs("period_ns=%f", ref_period));
     forever #(ref_period / 2.0) ref_clk = ~ref_clk;
   end
+
+  real reference_origin = -1.0;
+
+  always @(posedge ref_clk) begin
+    if (reference_origin < 0.0)
+      reference_origin = $realtime;
+  end
+
+  // the given rising edge of ref_clk after a time, counting the first one after it as 1
+  function automatic real reference_edge_after(real time_ns, int count);
+    real first;
+    first = reference_origin + ref_period * ($floor((time_ns - reference_origin) / ref_period) + 1.0);
+    return first + ref_period * (count - 1);
+  endfunction
 
   // ring_clk runs at 10 ns with its own phase, asynchronous to ref_clk and the PLL
   initial begin
@@ -128,10 +147,17 @@ module wge_tb;
   // clk_out edges
   real quiet_until = NEVER;
   real last_clock_edge = 0.0;
+  real last_clock_rise = 0.0;
+  real first_clock_rise = -1.0;
   int divider = 17;
   longint core_cycle = 0;
 
-  always @(posedge clk_out) core_cycle++;
+  always @(posedge clk_out) begin
+    core_cycle++;
+    last_clock_rise = $realtime;
+    if (first_clock_rise < 0.0)
+      first_clock_rise = $realtime;
+  end
 
   always @(clk_out) begin
     real now;
@@ -154,8 +180,10 @@ module wge_tb;
   } packet_t;
 
   longint ring_edge = 0;
+  real ring_edge_times[64];
   longint request_first_edge = 0;
   longint request_last_edge = 0;
+  longint response_edge = 0;
   int ring_reset_edges = 0;
   int receive_count = 0;
   logic [15:0] receive_header;
@@ -166,6 +194,7 @@ module wge_tb;
 
   always @(posedge ring_clk) begin
     ring_edge++;
+    ring_edge_times[ring_edge % 64] = $realtime;
     if (!ring_rst_n)
       ring_reset_edges++;
     else
@@ -234,6 +263,11 @@ module wge_tb;
     end
   endtask
 
+  // time of one of the last 64 ring edges
+  function automatic real ring_edge_time(longint index);
+    return ring_edge_times[index % 64];
+  endfunction
+
   function automatic logic [15:0] request_header(logic write, logic [7:0] address);
     return {1'b0, write, 6'd0, address};
   endfunction
@@ -272,6 +306,7 @@ module wge_tb;
       read_data = 'x;
       return;
     end
+    response_edge = packet.edge_index;
     take_response(packet, write, address, prompt, status, read_data);
   endtask
 
@@ -330,15 +365,24 @@ module wge_tb;
   task automatic pll_start(input int new_divider);
     logic [31:0] pll_status;
     bit locked;
+    bit matched;
+    real period;
+    real earliest_lock;
+    int lock_choices;
     expect_write(REG_PLL_CTRL, pll_word(new_divider, 1'b0, 1'b1));
     expect_write(REG_PLL_CTRL, pll_word(new_divider, 1'b1, 1'b1));
     expect_read(REG_PLL_CTRL, pll_word(new_divider, 1'b1, 1'b1));
     divider = new_divider;
+    period = ref_period / new_divider;
 
-    // LOCK follows 31 or more reference periods after the pin falls, and the qualifier needs 64 PLL
-    // cycles more; the pin falls no earlier than the edge that samples the third flit, 28 ns from now.
-    quiet_until = $realtime + 28.0 + 31.0 * ref_period + 64.0 * ref_period / new_divider - 0.05;
+    // The pin falls between the edge that takes the last flit and the response, and LOCK rises on
+    // the 32nd reference edge after it. Each reference edge that the span allows is one choice.
+    quiet_until = NEVER;
+    first_clock_rise = -1.0;
     expect_write(REG_PLL_CTRL, pll_word(new_divider, 1'b1, 1'b0));
+    earliest_lock = reference_edge_after(ring_edge_time(request_last_edge), 32);
+    lock_choices = 1 + int'((reference_edge_after(ring_edge_time(response_edge), 32) - earliest_lock) / ref_period);
+    quiet_until = earliest_lock + (QUALIFY_EDGES - 1.1) * period;
 
     locked = 1'b0;
     for (int poll = 0; poll < 100 && !locked; poll++) begin
@@ -350,6 +394,20 @@ module wge_tb;
     if (!locked)
       fail($sformatf("PLL not running %0d polls after its release", 100));
     wait_core_ready();
+
+    // first clk_out edge against every LOCK time that the span allows
+    matched = 1'b0;
+    for (int choice = 0; choice < lock_choices; choice++) begin
+      real cycles;
+      cycles = (first_clock_rise - earliest_lock - choice * ref_period) / period;
+      if (cycles > QUALIFY_EDGES - 1.1 && cycles < QUALIFY_EDGES + 0.1)
+        matched = 1'b1;
+    end
+    if (first_clock_rise < 0.0)
+      fail("clk_out did not start after the PLL release");
+    else if (!matched)
+      fail($sformatf("first clk_out edge %0.2f PLL cycles after the earliest LOCK, expected %0d to %0d after one of %0d",
+                     (first_clock_rise - earliest_lock) / period, QUALIFY_EDGES - 1, QUALIFY_EDGES, lock_choices));
   endtask
 
   // register stop: the RST pin may rise only once the gate is seen closed
@@ -442,6 +500,8 @@ module wge_tb;
   int op_gap_percent;
   int corrupt_position;
   int corrupt_user_position;
+  logic header_hold;
+  real header_time;
   int grad_position;
   int grad_limit;
   int grad_jump;
@@ -506,6 +566,7 @@ module wge_tb;
       if (op_memory[op_position][257:256] == OP_HEADER) begin
         headers_accepted++;
         header_cycles.push_back(core_cycle);
+        header_time = last_clock_rise;
       end
       if (first_op_cycle < 0)
         first_op_cycle = core_cycle;
@@ -531,7 +592,8 @@ module wge_tb;
       fail("grad_tvalid high after the held beat, during the engine reset");
 
     // source
-    if (!op_tvalid && op_position < op_limit && random_below(100) >= op_gap_percent) begin
+    if (!op_tvalid && op_position < op_limit && random_below(100) >= op_gap_percent
+        && !(header_hold && op_memory[op_position][257:256] == OP_HEADER)) begin
       beat = op_memory[op_position];
       op_tvalid = 1'b1;
       op_tdata = beat[255:0];
@@ -888,6 +950,64 @@ module wge_tb;
       fail($sformatf("JOBS_DONE %0d outside %0d to %0d", value, done_before, jobs_completed));
   endtask
 
+  // The core takes a read when it raises its acknowledge, which crosses two flops into the ring
+  // domain before the node can load its output register with the response header. A header beat
+  // accepted at or after the ring edge three cycles before that header arrives must therefore not
+  // be counted in the read. Each trial holds a job's header back and lets it go a little later
+  // into the read than the last one.
+  task automatic read_timing_checks(input int first_segment, input int trials);
+    logic [1:0] status;
+    logic [31:0] value;
+    int before;
+    int answer_edges;
+    int met;
+    real start;
+    real bound;
+
+    // answer time of a read with nothing changing
+    header_hold = 1'b1;
+    stream_segments(first_segment, first_segment + (trials + 2) / 3 - 1);
+    read_register(REG_JOBS_STARTED, value);
+    answer_edges = int'(response_edge - request_last_edge);
+    start = 10.0 * (answer_edges - 3) - 3.0;
+
+    met = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      longint last_edge;
+      for (int count = 0; count < 2000 && !(op_position < op_limit && !op_tvalid); count++)
+        ring_tick();
+      before = headers_accepted;
+      last_edge = ring_edge + 3;
+      fork
+        ring_access(1'b0, REG_JOBS_STARTED, 32'h0, status, value);
+        begin
+          wait (ring_edge >= last_edge);
+          #(start + 1.25 * trial);
+          header_hold = 1'b0;
+        end
+      join
+      for (int count = 0; count < 100 && headers_accepted == before; count++)
+        ring_tick();
+      header_hold = 1'b1;
+
+      bound = ring_edge_time(response_edge - 3);
+      if (headers_accepted != before + 1)
+        fail("held header beat not accepted");
+      else if (status !== STATUS_DONE)
+        fail($sformatf("JOBS_STARTED read beside a header beat: status %0d", status));
+      else if (value != before && value != before + 1)
+        fail($sformatf("JOBS_STARTED %0d, expected %0d or %0d", value, before, before + 1));
+      else if (header_time >= bound && value != before)
+        fail($sformatf("JOBS_STARTED counts a header accepted %0.2f ns after the acknowledge had crossed",
+                       header_time - bound));
+      if (header_time >= bound && header_time < ring_edge_time(response_edge - 2))
+        met++;
+    end
+    header_hold = 1'b0;
+    if (met == 0)
+      fail("no header beat met the ring cycle before a read's answer");
+  endtask
+
   // a stop that also asks for a new divider is refused for the divider alone
   task automatic stop_and_relock(input int new_divider, input bit refused_divider);
     pll_stop(refused_divider ? new_divider : divider);
@@ -950,6 +1070,13 @@ module wge_tb;
     read_register(REG_SCRATCH, value);
     if (value !== 32'h0000_0001)
       fail($sformatf("SCRATCH lost its value across the register stops: %h", value));
+
+    // core read data against a counter that changes during the access
+    for (int pass = 0; pass < 5; pass++)
+      load_case("short_jobs");
+    read_timing_checks(4, 15);
+    finish_stream();
+    counters_check();
   endtask
 
   task automatic run_fp_special();
@@ -1329,6 +1456,8 @@ module wge_tb;
     op_gap_percent = 0;
     corrupt_position = -1;
     corrupt_user_position = -1;
+    header_hold = 1'b0;
+    header_time = 0.0;
     grad_position = 0;
     grad_limit = 0;
     grad_jump = -1;

@@ -37,8 +37,8 @@ module wge_grad_output (
   assign grad_tuser = main_q[129:128];
   assign grad_tlast = main_q[130];
 
-  // rst_n alone keeps an offered beat until it is taken; hold_n also clears it
-  // because the neighbour is in reset with us and must not see it again
+  // the engine reset keeps an offered beat until it is taken, because the
+  // neighbour runs on. hold_n clears it, since the neighbour is reset with us.
   always_ff @(posedge clk) begin
     if (!hold_n) begin
       main_valid_q <= 1'b0;

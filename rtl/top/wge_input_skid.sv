@@ -24,7 +24,7 @@ module wge_input_skid #(
   logic             main_clk;
   logic             skid_clk;
 
-  // ready leaves from a flop; the resets only mask it
+  // ready leaves from a flop, and the resets only mask it
   assign in_ready = ready_q && hold_n && rst_n;
   assign push = in_valid && in_ready;
   assign main_load = !main_valid_q || out_pop;

@@ -1,58 +1,53 @@
 module wge_max_abs (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            scan_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
 
-  input  logic            update_valid,
-  input  logic [2:0]      update_index,
+  input  logic             update_valid,
+  input  logic [2:0]       update_index,
   input  logic [3:0][30:0] update_magnitude,
+  output logic             update_idle,
 
-  input  logic            read_active,
-  input  logic [4:0]      read_channel,
-  output logic [30:0]     read_magnitude,
+  input  logic             read_active,
+  input  logic [4:0]       read_channel,
+  output logic [30:0]      read_magnitude,
 
-  input  logic            write_valid,
-  input  logic [4:0]      write_channel,
-  input  logic [30:0]     write_value,
+  input  logic             write_valid,
+  input  logic [4:0]       write_channel,
+  input  logic [30:0]      write_value,
 
-  input  logic [2:0]      send_beat,
+  input  logic [2:0]       send_beat,
   output logic [3:0][30:0] send_magnitude,
 
-  input  logic            clear
+  input  logic             clear
 );
 
   // channel 8t + i is held in tile bank t, entry i
   logic [3:0][7:0][30:0] maximum;
   logic [3:0][7:0]       seen_q;
 
-  // update stage, compared one cycle after the beat was packed; the entry
-  // select is held one-hot and zero when idle, so it ORs with the issue select
-  logic [7:0]       pending_select_q;
-  logic [3:0][30:0] pending_magnitude_q;
+  // read stage, with a one-hot entry select that is zero when idle, so it can
+  // be ored with the issue select
+  logic [7:0]       read_select_q;
+  logic [3:0][30:0] read_candidate_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_select_q <= '0;
+      read_select_q <= '0;
     end else begin
-      pending_select_q <= {8{update_valid}} & (8'b1 << update_index);
+      read_select_q <= {8{update_valid}} & (8'b1 << update_index);
     end
   end
 
   always_ff @(posedge clk) begin
-    pending_magnitude_q <= update_magnitude;
+    read_candidate_q <= update_magnitude;
   end
 
-  // one-hot selects keep the wide reads to and-or trees
   logic [7:0]       select;
-  logic [3:0]       read_bank;
-  logic [7:0]       send_select;
   logic [3:0][30:0] bank_read;
   logic [3:0]       bank_seen;
-  logic [3:0]       larger;
 
-  assign select = pending_select_q | ({8{read_active}} & (8'b1 << read_channel[2:0]));
-  assign read_bank = 4'b1 << read_channel[4:3];
-  assign send_select = 8'b1 << send_beat;
+  assign select = read_select_q | ({8{read_active}} & (8'b1 << read_channel[2:0]));
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -61,9 +56,50 @@ module wge_max_abs (
         bank_read[t] = bank_read[t] | (maximum[t][i] & {31{select[i]}});
       end
       bank_seen[t] = |(seen_q[t] & select);
-      larger[t] = !bank_seen[t] || pending_magnitude_q[t] > bank_read[t];
     end
   end
+
+  // compare stage, where back-to-back updates of one entry take the maximum
+  // just formed instead of the stale register
+  logic [7:0]       compare_select_q;
+  logic [3:0][30:0] compare_candidate_q;
+  logic [3:0][30:0] compare_stored_q;
+  logic [3:0]       compare_seen_q;
+  logic             forward;
+  logic [3:0]       larger;
+  logic [3:0][30:0] updated;
+
+  assign forward = |(compare_select_q & read_select_q);
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      larger[t] = !compare_seen_q[t] || compare_candidate_q[t] > compare_stored_q[t];
+      updated[t] = larger[t] ? compare_candidate_q[t] : compare_stored_q[t];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_select_q <= '0;
+    end else begin
+      compare_select_q <= read_select_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      compare_candidate_q[t] <= read_candidate_q[t];
+      compare_stored_q[t] <= forward ? updated[t] : bank_read[t];
+      compare_seen_q[t] <= forward || bank_seen[t];
+    end
+  end
+
+  assign update_idle = read_select_q == '0 && compare_select_q == '0;
+
+  // issue read for the next-scale multiply
+  logic [3:0] read_bank;
+
+  assign read_bank = 4'b1 << read_channel[4:3];
 
   always_comb begin
     read_magnitude = '0;
@@ -73,6 +109,10 @@ module wge_max_abs (
   end
 
   // next-scale beat m holds channels 4m..4m+3
+  logic [7:0] send_select;
+
+  assign send_select = 8'b1 << send_beat;
+
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       send_magnitude[j] = '0;
@@ -82,15 +122,14 @@ module wge_max_abs (
     end
   end
 
-  // registers, each clocked only when written
+  // the compared entry is always rewritten, with the larger value
   logic [3:0][7:0] write_enable;
   logic [3:0][7:0] entry_clk;
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
       for (int i = 0; i < 8; i++) begin
-        write_enable[t][i] = (pending_select_q[i] && larger[t])
-                          || (write_valid && write_channel == 5'(8*t + i));
+        write_enable[t][i] = compare_select_q[i] || (write_valid && write_channel == 5'(8*t + i));
       end
     end
   end
@@ -98,7 +137,7 @@ module wge_max_abs (
   for (genvar t = 0; t < 4; t++) begin : gen_bank
     logic [30:0] bank_data;
 
-    assign bank_data = write_valid ? write_value : pending_magnitude_q[t];
+    assign bank_data = write_valid ? write_value : updated[t];
 
     for (genvar i = 0; i < 8; i++) begin : gen_entry
       logic [30:0] maximum_q;

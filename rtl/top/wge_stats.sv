@@ -23,14 +23,10 @@ module wge_stats
   output logic [1:0]       grad_tuser
 );
 
-  // Lane FIFO sizing, in pairs of final values (one from each tile of the lane).
-  // A partial that a tile presents in cycle P is pushed at edge P + 7 + LANE_LATENCY
-  // at the latest: top end register, spine register, skid, one cycle of alternation,
-  // lane register, the lane itself, final register, pair register. The stall reaches
-  // the tile pins 3 cycles after the level is seen (stall register, spine, end
-  // register). Pushes after that edge come from 2 + LANE_LATENCY + 7 cycles of
-  // presentation at one partial per two cycles, plus the 2 partials a tile may
-  // present after the stall, all counted in pairs.
+  // lane fifo sizing in pairs of final values
+  // the dequantizer never stalls, so the stall is raised while the fifo still has
+  // room for every partial a tile presents before the stall reaches its pin, plus
+  // the 2 it may present after, at one partial per two cycles
   localparam int LANE_LATENCY = 24;
   localparam int STALL_WINDOW = 3 + LANE_LATENCY + 7 - 1;
   localparam int STALL_RESERVE = (STALL_WINDOW + 1) / 2 + 2;
@@ -124,6 +120,7 @@ module wge_stats
   logic                    last_beat;
   logic                    send;
   logic                    written_back;
+  logic                    maxima_idle;
 
   assign pack = phase_q == PACK && fifo_valid[0] && fifo_valid[1] && out_ready;
   assign send = phase_q == SEND && out_ready;
@@ -157,8 +154,10 @@ module wge_stats
           end
         end
         SETTLE: begin
-          phase_q <= ISSUE;
-          channel_q <= '0;
+          if (maxima_idle) begin
+            phase_q <= ISSUE;
+            channel_q <= '0;
+          end
         end
         ISSUE: begin
           channel_q <= channel_q + 1'b1;
@@ -205,6 +204,7 @@ module wge_stats
     .update_valid     (pack),
     .update_index     ({chunk_q[1], row_q}),
     .update_magnitude (pack_magnitude),
+    .update_idle      (maxima_idle),
     .read_active      (phase_q == ISSUE),
     .read_channel     (channel_q),
     .read_magnitude   (read_magnitude),
@@ -216,7 +216,7 @@ module wge_stats
     .clear            (send && send_beat_q == 3'd7)
   );
 
-  // next scale = maxabs x NEXT_SCALE_FACTOR, written back over the maximum;
+  // each next scale is written back over its maximum
   // both factors are positive, so the product's sign bit is always 0
   logic [31:0]               multiplicand_q;
   logic [FP_MUL_LATENCY:0]   issued_q;

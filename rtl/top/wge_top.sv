@@ -177,10 +177,9 @@ module wge_top
     .frame_error        (dist_frame_error)
   );
 
-  // Operand buses to the tiles. Every bus passes a middle stage and an end
-  // register at the tile pins. The middle stage sits in the spine for the east
-  // column and only equalizes the west column, so every tile sees each write,
-  // commit and broadcast in the same cycle.
+  // every operand bus has a middle stage and an end register at the tile pins
+  // the middle stage is the spine register for the east column and only delays
+  // the west column, so all four tiles see each write and commit in the same cycle
   localparam int ERROR_WIDTH = 41;
   localparam int BROADCAST_WIDTH = 84;
 
@@ -416,7 +415,7 @@ module wge_top
     .drain_parity       (tile_drain_parity[3])
   );
 
-  // bank releases back to the distributor; the east column crosses the spine
+  // bank releases, with a spine stage from the east column
   for (genvar t = 0; t < 4; t++) begin : gen_release
     logic [1:0] received;
 
@@ -443,7 +442,7 @@ module wge_top
     end
   end
 
-  // drains to the east column; the west column crosses the spine
+  // drains, with a spine stage from the west column
   localparam int DRAIN_WIDTH = 42;
 
   logic [3:0]       arb_drain_valid;

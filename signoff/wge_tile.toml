@@ -1,0 +1,37 @@
+include = "signoff/wge_tile.limits.toml"
+design = "designs/wge_tile.json"
+
+[files]
+synth = "build/wge_tile/results/asap7/wge_tile/base/1_2_yosys.v"
+odb = "build/wge_tile/results/asap7/wge_tile/base/6_final.odb"
+gds = "build/wge_tile/results/asap7/wge_tile/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wge_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wge_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "npu_pll"
+model = ["ip/npu_pll/npu_pll.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, so the scan outputs are tied low in the RTL"
