@@ -1,0 +1,101 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, with its record.
+Slack is setup slack at the SS corner (0.63 V, 100 C) with 5% OCV, 10% on the
+typical-only SRAM views and 35 ps of setup uncertainty, at 1.176 ns. Clocks are
+ideal until the clock tree stage. Hold is not judged before the clock tree.
+Cell counts include the scan flops and exclude macros. Global-route overflow
+and DRC counts are not available before routing ("-").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - p1
+     - wge_tile (8 columns)
+     - global placement
+     - -99.8
+     - -33,171
+     - -
+     - -
+     - -
+     - 35,062
+     - 4,238
+     - `placement at 8 columns <placement_8_columns.rst>`_
+   * - p1
+     - wge_dequant
+     - global placement
+     - -45.7
+     - -2,336
+     - -
+     - -
+     - -
+     - 31,519
+     - 4,192
+     - `placement at 8 columns <placement_8_columns.rst>`_
+   * - p2
+     - wge_tile (8 columns)
+     - detailed placement
+     - +18.4
+     - 0
+     - -
+     - -
+     - -
+     - 32,496
+     - 4,331
+     - `placement at 8 columns <placement_8_columns.rst>`_
+   * - p2
+     - wge_dequant
+     - detailed placement
+     - +22.8
+     - 0
+     - -
+     - -
+     - -
+     - 30,286
+     - 4,500
+     - `placement at 8 columns <placement_8_columns.rst>`_
+   * - s1
+     - wge_tile at 6, 7, 8 columns
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 22,541 / 26,032 / 29,626
+     - -
+     - `column count <column_count.rst>`_
+   * - p3
+     - wge_tile (6 columns)
+     - detailed placement
+     - +19.9
+     - 0
+     - -
+     - -
+     - -
+     - 24,820
+     - 3,308
+     - `column count <column_count.rst>`_
+   * - p3
+     - wge_dequant
+     - detailed placement
+     - +17.1
+     - 0
+     - -
+     - -
+     - -
+     - 30,270
+     - 4,497
+     - `column count <column_count.rst>`_
