@@ -6,6 +6,24 @@ synth = "build/wge_dequant/results/asap7/wge_dequant/base/1_2_yosys.v"
 odb = "build/wge_dequant/results/asap7/wge_dequant/base/6_final.odb"
 gds = "build/wge_dequant/results/asap7/wge_dequant/base/6_final.gds"
 
+# port budgets: 70% of the period outside the partition, 30% inside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wge_dequant.func.sdc"]

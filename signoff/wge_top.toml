@@ -2,7 +2,7 @@ include = "signoff/wge_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/wge_top/results/asap7/wge_top/base/1_synth.v"
+synth = "build/wge_top/results/asap7/wge_top/base/1_2_yosys.v"
 odb = "build/wge_top/results/asap7/wge_top/base/6_final.odb"
 gds = "build/wge_top/results/asap7/wge_top/base/6_final.gds"
 
@@ -31,6 +31,12 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "wge_tile"
+
+[[macro]]
+name = "wge_dequant"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -958,7 +958,7 @@ module wge_tb;
   task automatic read_timing_checks(input int first_segment, input int trials);
     logic [1:0] status;
     logic [31:0] value;
-    int before;
+    int counted;
     int answer_edges;
     int met;
     real start;
@@ -976,7 +976,7 @@ module wge_tb;
       longint last_edge;
       for (int count = 0; count < 2000 && !(op_position < op_limit && !op_tvalid); count++)
         ring_tick();
-      before = headers_accepted;
+      counted = headers_accepted;
       last_edge = ring_edge + 3;
       fork
         ring_access(1'b0, REG_JOBS_STARTED, 32'h0, status, value);
@@ -986,18 +986,18 @@ module wge_tb;
           header_hold = 1'b0;
         end
       join
-      for (int count = 0; count < 100 && headers_accepted == before; count++)
+      for (int count = 0; count < 100 && headers_accepted == counted; count++)
         ring_tick();
       header_hold = 1'b1;
 
       bound = ring_edge_time(response_edge - 3);
-      if (headers_accepted != before + 1)
+      if (headers_accepted != counted + 1)
         fail("held header beat not accepted");
       else if (status !== STATUS_DONE)
         fail($sformatf("JOBS_STARTED read beside a header beat: status %0d", status));
-      else if (value != before && value != before + 1)
-        fail($sformatf("JOBS_STARTED %0d, expected %0d or %0d", value, before, before + 1));
-      else if (header_time >= bound && value != before)
+      else if (value != counted && value != counted + 1)
+        fail($sformatf("JOBS_STARTED %0d, expected %0d or %0d", value, counted, counted + 1));
+      else if (header_time >= bound && value != counted)
         fail($sformatf("JOBS_STARTED counts a header accepted %0.2f ns after the acknowledge had crossed",
                        header_time - bound));
       if (header_time >= bound && header_time < ring_edge_time(response_edge - 2))
