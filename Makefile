@@ -12,11 +12,12 @@ results = build/$(1)/results/asap7/$(1)/base
 # Keeps or removes a stage's results by the content of its inputs, not their dates
 restart = @sh scripts/keep_stage.sh $(call results,$(1)) $(2) $(3)
 
-synth_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES print-SDC_FILE 2>/dev/null | sed -n 's/^[A-Z_]*: //p') \
-	flow/common.mk flow/$(1)/config.mk
-floorplan_inputs = flow/common.mk flow/$(1)/config.mk flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+synth_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES print-SDC_FILE print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS \
+	print-SYNTH_CANONICALIZE_TCL 2>/dev/null | sed -n 's/^[A-Z_]*: //p') flow/common.mk flow/$(1)/config.mk
+floorplan_inputs = flow/common.mk flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) \
 	flow/lib/session.tcl flow/lib/procs.tcl flow/lib/outline.tcl flow/lib/pdn_partition.tcl scripts/scan_swap.tcl
 place_inputs = scripts/scan_stitch.tcl flow/lib/place_repair.tcl flow/lib/report_timing.tcl
+abstract_inputs = flow/lib/abstract.tcl
 
 .PHONY: synth floorplan place clean test
 synth: $(addprefix synth-,$(PARTITIONS))
@@ -26,6 +27,14 @@ place: $(addprefix place-,$(PARTITIONS))
 synth-%:
 	$(call restart,$*,1,$(call synth_inputs,$*))
 	$(call orfs,$*) synth
+
+# The top reads each partition as its abstract. Its netlist alone can be
+# built without them, with the partitions blackboxed from their RTL.
+synth-wge_top: $(addprefix abstract-,$(PARTITIONS))
+
+netlist-%:
+	$(call restart,$*,1,$(call synth_inputs,$*))
+	$(call orfs,$*) $(call results,$*)/1_2_yosys.v
 
 floorplan-%: synth-%
 	$(call restart,$*,2,$(call floorplan_inputs,$*))
@@ -44,11 +53,22 @@ route-%: cts-%
 gds-%: route-%
 	$(call orfs,$*) finish
 
-abstract-%: gds-%
-	$(call orfs,$*) generate_abstract
+# Partition abstracts come from the placed database until the partitions
+# are routed. Each corner's timing model is written in a session of its own.
+abstract-%: place-%
+	$(call restart,$*,abstract,$(abstract_inputs))
+	@test -f $(call results,$*)/$*_ss.lib -a -f $(call results,$*)/$*.lef || \
+		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ss CORNER=WC
+	@test -f $(call results,$*)/$*_ff.lib || \
+		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=3_abstract_ff CORNER=BC
+	@ls $(addprefix $(call results,$*)/$*,.lef _ss.lib _ff.lib) > /dev/null
 
 cells-%:
 	$(call orfs,$*) run RUN_SCRIPT=scripts/count_cells.tcl ODB_FILE=$(call results,$*)/$(or $(STAGE),1_synth).odb COUNT_STAGE=$(or $(STAGE),1_synth)
+
+picture-%: place-%
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(call results,$*)/3_place.odb doc/figures/$*_placed.png \
+		$(shell $(call orfs,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
 
 signoff-%:
 	signoff run signoff/$*.toml
@@ -59,4 +79,4 @@ clean-%:
 clean: $(addprefix clean-,$(LEVELS))
 
 test:
-	signoff run signoff/wge_top.toml --only lock,design,bench
+	signoff run signoff/wge_top.toml --only lock,design,bench,coverage,mutants -j 6

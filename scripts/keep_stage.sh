@@ -9,12 +9,21 @@ results=$1
 stage=$2
 shift 2
 
-[ -d "$results" ] || exit 0
+# A first run must leave its stamp too, or the next run starts it over.
+mkdir -p "$results"
 stamp="$results/$stage.inputs"
-previous="$results/$((stage - 1)).inputs"
+
+# The abstract follows placement for now, and owns the level's LEF and
+# Liberty views.
+if [ "$stage" = abstract ]; then
+  previous="$results/3.inputs"
+  outputs=$(ls "$results" | grep -E '\.(lef|lib)$' | sort)
+else
+  previous="$results/$((stage - 1)).inputs"
+  outputs=$(ls "$results" | grep "^${stage}_" | sort)
+fi
 [ -f "$previous" ] || previous=/dev/null
 sum=$(cat "$@" "$previous" | sha256sum | cut -d' ' -f1)
-outputs=$(ls "$results" | grep "^${stage}_" | sort)
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ] && [ -n "$outputs" ]; then
   for output in $outputs; do

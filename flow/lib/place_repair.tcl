@@ -4,3 +4,6 @@
 # Legalization then costs the repaired paths up to 20 ps, so repair aims
 # 20 ps above zero.
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+
+# Buffers that repair inserts come without supply connections.
+global_connect

@@ -9,3 +9,7 @@ export SDC_FILE = constraints/wge_dequant.func.sdc
 # gradient banks
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+
+# routing
+# Partition nets stop at M6, so that the top can cross the partitions on M7.
+export MAX_ROUTING_LAYER = M6

@@ -2,13 +2,14 @@ export DESIGN_NAME = wge_top
 include flow/common.mk
 
 # design
-# A partition is read as its Liberty view once it has one. Until then its RTL
-# is read for its ports only, blackboxed, with the SRAM views it instantiates.
+# A partition is read as its slow Liberty view once it has one. Until then
+# its RTL is read for its ports only, blackboxed, with the SRAM views it
+# instantiates.
 PLL_VIEWS ?= ip/npu_pll
 TILE_VIEWS ?= build/wge_tile/results/asap7/wge_tile/base
 DEQUANT_VIEWS ?= build/wge_dequant/results/asap7/wge_dequant/base
-TILE_LIB = $(wildcard $(TILE_VIEWS)/wge_tile.lib)
-DEQUANT_LIB = $(wildcard $(DEQUANT_VIEWS)/wge_dequant.lib)
+TILE_LIB = $(wildcard $(TILE_VIEWS)/wge_tile_ss.lib)
+DEQUANT_LIB = $(wildcard $(DEQUANT_VIEWS)/wge_dequant_ss.lib)
 
 export VERILOG_FILES = rtl/wge_pkg.sv $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/common/*.sv)) \
                        $(if $(TILE_LIB),,$(sort $(wildcard rtl/tile/*.sv))) \
@@ -27,6 +28,9 @@ export ADDITIONAL_LIBS = $(wildcard $(PLL_VIEWS)/npu_pll_ss.lib) $(TILE_LIB) $(D
 export PRE_FLOORPLAN_TCL = flow/wge_top/outline.tcl
 export POST_MACRO_PLACE_TCL = flow/wge_top/clock.tcl
 export PDN_TCL = flow/wge_top/pdn.tcl
+
+# placement
+export PRE_RESIZE_TCL = flow/wge_top/port_buffers.tcl
 
 # routing
 # Top nets use M2 to M7. M8 and M9 carry only the supply straps.
