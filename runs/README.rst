@@ -99,3 +99,36 @@ and DRC counts are not available before routing ("-").
      - 30,270
      - 4,497
      - `column count <column_count.rst>`_
+   * - p4
+     - wge_tile (6 columns)
+     - detailed placement, abstract
+     - +37.3
+     - 0
+     - -
+     - -
+     - -
+     - 24,820
+     - 3,308
+     - `top placement <top_placement.rst>`_
+   * - p4
+     - wge_dequant
+     - detailed placement, abstract
+     - +30.9
+     - 0
+     - -
+     - -
+     - -
+     - 30,270
+     - 4,497
+     - `top placement <top_placement.rst>`_
+   * - p4
+     - wge_top
+     - detailed placement
+     - +95.2
+     - 0
+     - -
+     - -
+     - -
+     - 27,575
+     - 5,392
+     - `top placement <top_placement.rst>`_

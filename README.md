@@ -12,7 +12,7 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 
 ![Placed top level](doc/figures/wge_top_placed.png)
 
-*Placed top level, run p4 (commit given in the table below).*
+*Placed top level with its five partitions and the PLL (north-east), run p4 at commit 8a01608.*
 
 Status
 ------
@@ -26,22 +26,23 @@ Open items are listed in [signoff/pending](signoff/pending).
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | placed: tile +19.9 ps, dequantizer +17.1 ps, top +95.0 ps (ideal clocks) | p3, p4 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | placed: tile +37.3 ps, dequantizer +30.9 ps, top +95.2 ps (ideal clocks) | p4 |
 | Hold at SS and FF | >= 0 | not measured (no clock tree yet) | - |
 | Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
-| Tile size, estimate | about 24,000 cells | 24,820 placed at 6 columns | p3 |
-| Dequantize-accumulate size, estimate | about 20,000 cells | 30,270 placed | p3 |
-| Top logic size, estimate | about 11,000 cells | see runs/ (about 19,500 to 32,000 by mapping) | p4 |
+| Tile size, estimate | about 24,000 cells | 24,820 placed at 6 columns | p4 |
+| Dequantize-accumulate size, estimate | about 20,000 cells | 30,270 placed | p4 |
+| Top logic size, estimate | about 11,000 cells | 27,575 placed | p4 |
 | Starting utilization | 54% tile, 52% dequantizer | 54%, 52% at floorplan | p3 |
 | SLVT share | at most 32% per level | tile 0.0%, dequantizer 0.2% after placement | p3 |
 | Channels between partitions | at most 12 um | 11.88 um (floorplan) | p4 |
-| PLL position and halo | within 10 um of the north edge, 6 um halo free of cells | 5.9 um; halo check passes at placement | p4 |
+| PLL position and halo | within 10 um of the north edge, 6 um halo free of cells | 5.9 um; no cell in the halo after placement | p4 |
+| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | p4 |
 | Clock insertion and skew | at most 595 ps, 100 ps | not measured | - |
 | Static IR drop | 2% per rail (1.7% top, 0.3% partition) | not measured | - |
 | Coverage | 90% of lines and branches | passes (signoff coverage) | bench |
 | Mutants | 26 of 30, 14 of 20 in control | passes (signoff mutants) | bench |
 
-Figures are from the commit that adds this table and the runs named in [runs/](runs/README.rst).
+Figures come from the runs named in [runs/](runs/README.rst), on the RTL, constraints and flow of commit 8a01608; the bench, coverage and mutants figures are rerun by CI on every landing.
 Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 Tools
