@@ -106,7 +106,9 @@
   "npu_pll",
   "fakeram7_256x32",
   "fakeram_256x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "wge_tile",
+  "wge_dequant"
  ],
  "platform": "asap7",
  "flow": {
