@@ -528,7 +528,8 @@ register or field is ignored and answered with status 0.
 The counters wrap at 2^32. Ring registers never wait for the core. A core register is accessed through
 a four-phase handshake into the core domain, which the node starts only when ``CORE_READY`` is 1 and
 the previous handshake has ended. If the core becomes unavailable during the handshake, the node drops
-its request and answers status 1. A core read returns all 32 bits from one core clock edge.
+its request and answers status 1. A core read returns all 32 bits as they stand at the core clock edge that raises the acknowledge,
+and the response leaves through the node's output register.
 
 ``PLL_CTRL`` follows the rules in the specification, section PLL, including the register stop. A
 write that leaves ``DIV`` and ``EN`` unchanged is never refused, so a register stop is a

@@ -368,6 +368,7 @@ module wge_tb;
     bit matched;
     real period;
     real earliest_lock;
+    real nearest;
     int lock_choices;
     expect_write(REG_PLL_CTRL, pll_word(new_divider, 1'b0, 1'b1));
     expect_write(REG_PLL_CTRL, pll_word(new_divider, 1'b1, 1'b1));
@@ -397,17 +398,20 @@ module wge_tb;
 
     // first clk_out edge against every LOCK time that the span allows
     matched = 1'b0;
+    nearest = NEVER;
     for (int choice = 0; choice < lock_choices; choice++) begin
       real cycles;
       cycles = (first_clock_rise - earliest_lock - choice * ref_period) / period;
       if (cycles > QUALIFY_EDGES - 1.1 && cycles < QUALIFY_EDGES + 0.1)
         matched = 1'b1;
+      if ((cycles - QUALIFY_EDGES) ** 2 < (nearest - QUALIFY_EDGES) ** 2)
+        nearest = cycles;
     end
     if (first_clock_rise < 0.0)
       fail("clk_out did not start after the PLL release");
     else if (!matched)
-      fail($sformatf("first clk_out edge %0.2f PLL cycles after the earliest LOCK, expected %0d to %0d after one of %0d",
-                     (first_clock_rise - earliest_lock) / period, QUALIFY_EDGES - 1, QUALIFY_EDGES, lock_choices));
+      fail($sformatf("first clk_out edge %0.2f PLL cycles after LOCK, expected %0d to %0d",
+                     nearest, QUALIFY_EDGES - 1, QUALIFY_EDGES));
   endtask
 
   // register stop: the RST pin may rise only once the gate is seen closed
@@ -811,6 +815,21 @@ module wge_tb;
     ready_percent = 60;
     finish_stream(40000);
     counters_check();
+
+    // Short holds of one ring cycle each make drain_stall rise and fall near chunk hand-offs,
+    // where a drain that was let go can stall again just after the next chunk was started.
+    load_case("short_jobs");
+    load_case("short_jobs");
+    op_gap_percent = 0;
+    ready_percent = 100;
+    stream_segments(4, 5);
+    for (int tick = 0; tick < 20000 && grad_position < grad_limit; tick++) begin
+      sink_hold = random_below(100) < 70;
+      ring_tick();
+    end
+    sink_hold = 1'b0;
+    finish_stream();
+    counters_check();
   endtask
 
   task automatic ring_forwarding_checks();
@@ -955,21 +974,26 @@ module wge_tb;
   // accepted at or after the ring edge three cycles before that header arrives must therefore not
   // be counted in the read. Each trial holds a job's header back and lets it go a little later
   // into the read than the last one.
-  task automatic read_timing_checks(input int first_segment, input int trials);
+  task automatic read_timing_checks(input int first_segment, input int last_segment);
     logic [1:0] status;
     logic [31:0] value;
+    int trials;
     int counted;
     int answer_edges;
     int met;
     real start;
     real bound;
 
+    trials = 0;
+    for (int beat = segment_op_begin[first_segment]; beat < segment_op_end[last_segment]; beat++)
+      trials += int'(op_memory[beat][257:256] == OP_HEADER);
+
     // answer time of a read with nothing changing
     header_hold = 1'b1;
-    stream_segments(first_segment, first_segment + (trials + 2) / 3 - 1);
+    stream_segments(first_segment, last_segment);
     read_register(REG_JOBS_STARTED, value);
     answer_edges = int'(response_edge - request_last_edge);
-    start = 10.0 * (answer_edges - 3) - 3.0;
+    start = 10.0 * (answer_edges - 3) - 2.0;
 
     met = 0;
     for (int trial = 0; trial < trials; trial++) begin
@@ -1072,9 +1096,9 @@ module wge_tb;
       fail($sformatf("SCRATCH lost its value across the register stops: %h", value));
 
     // core read data against a counter that changes during the access
-    for (int pass = 0; pass < 5; pass++)
+    for (int pass = 0; pass < 4; pass++)
       load_case("short_jobs");
-    read_timing_checks(4, 15);
+    read_timing_checks(4, 7);
     finish_stream();
     counters_check();
   endtask
