@@ -116,9 +116,11 @@ while {[llength $pending]} {
 # Utilization counts standard cells and macros over the core, taps and fill
 # left out. After placement it may lie 1 point under or 3 points over the
 # starting figure, which tie cells and repair buffers raise a little.
+# Partitions route signals up to M5 and keep M6 for their supply straps and
+# pins, between which the top routes east-west over them.
 set targets {
-  wge_tile {utilization 54 chains 3 signal_layer M6 supply_layer M6}
-  wge_dequant {utilization 52 chains 2 signal_layer M6 supply_layer M6}
+  wge_tile {utilization 54 chains 3 signal_layer M5 supply_layer M6}
+  wge_dequant {utilization 52 chains 2 signal_layer M5 supply_layer M6}
   wge_top {utilization {} chains 2 signal_layer M7 supply_layer M9}
 }
 if {![dict exists $targets $design]} {
@@ -457,7 +459,9 @@ item supply_pins [expr {![llength $open_supplies]}] \
 
 # scan chains
 # Each chain in the settings is traced from its scan_in port through the SI
-# and output pin of every scan flop to its scan_out port. At the top, the
+# and output pin of every scan flop to its scan_out port, and through the
+# buffers and inverters that port buffering and hold repair put between
+# them. At the top, the
 # partitions' chains are only passed through, so their ports must reach the
 # partition pins.
 set flops 0
@@ -475,6 +479,26 @@ set chains_wanted [dict get $target chains]
 item scan_chain_setting [expr {[llength $::scan_chains] == $chains_wanted}] \
   "[llength $::scan_chains] chains in the settings, target $chains_wanted"
 
+# The next element of a chain after a net, through buffers and inverters:
+# its own scan output port, else a scan input. A functional output port that
+# a flop in mid-chain also drives does not end the chain.
+proc chain_next {net scan_out} {
+  set flop {}
+  foreach load [loads_of $net] {
+    if {[string match *dbBTerm* $load]} {
+      if {[$load getName] eq $scan_out} {
+        return [list port $load]
+      }
+    } elseif {[[$load getMTerm] getName] eq "SI" && $flop eq ""} {
+      set flop $load
+    }
+  }
+  if {$flop ne ""} {
+    return [list flop $flop]
+  }
+  return {none {}}
+}
+
 set lengths {}
 set broken {}
 foreach chain $::scan_chains {
@@ -483,20 +507,21 @@ foreach chain $::scan_chains {
   set length 0
   set end ""
   while {$net ne "NULL" && $length <= $scan_flops} {
-    set next "NULL"
-    foreach load [loads_of $net] {
-      if {[string match *dbBTerm* $load]} {
-        set end [$load getName]
-      } elseif {[[$load getMTerm] getName] eq "SI"} {
-        incr length
-        foreach output [[$load getInst] getITerms] {
-          if {[$output isOutputSignal]} {
-            set next [$output getNet]
-          }
+    lassign [chain_next $net $scan_out] kind object
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    } elseif {$kind eq "flop"} {
+      incr length
+      set net "NULL"
+      foreach output [[$object getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          set net [$output getNet]
         }
       }
+    } else {
+      break
     }
-    set net $next
   }
   if {$end eq $scan_out} {
     lappend lengths $length

@@ -44,7 +44,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   lassign [lindex $::scan_chains $chain] scan_in scan_out
-  set net [[$block findBTerm $scan_in] getNet]
+  # The chain starts behind a port buffer. The flow buffers ports before the
+  # chains exist, so a scan input that the RTL leaves unread has none yet:
+  # it gets one here, at its pin. A scan input that already drives a single
+  # buffer starts the chain at that buffer's output.
+  set in_port [$block findBTerm $scan_in]
+  set net [$in_port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  } else {
+    set name [string map {[ _ ] {}} $scan_in]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+    set in_net [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+      $iterm connect $in_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $in_net
+    set pin [$in_port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $in_net
+  }
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]

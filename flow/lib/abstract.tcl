@@ -30,6 +30,51 @@ set_clock_latency -source 0 [all_clocks]
 set corner [dict get {WC ss BC ff} $::env(CORNER)]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
+# The abstract obstructs every layer that the partition occupies, except
+# M6: there the partition has only its supply straps, which the abstract
+# keeps as its VDD and VSS pins, and the top routes between them. Signal
+# nets stay off M6 by the partition's MAX_ROUTING_LAYER of M5, which the
+# project's target check holds.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set file [open $lef]
+  set lines [split [read $file] \n]
+  close $file
+  set kept {}
+  set in_obs 0
+  set skip 0
+  set dropped 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer eq "M6"}]
+      incr dropped $skip
+    }
+    if {!$skip} {
+      lappend kept $line
+    }
+  }
+  if {$dropped != 1} {
+    utl::error FLW 2 "expected one M6 obstruction in $lef, found $dropped"
+  }
+  foreach net {VDD VSS} {
+    set signal [[ord::get_db_block] findNet $net]
+    foreach wire [$signal getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        if {[[$box getTechLayer] getName] eq "M6"} {
+          dict incr m6_straps $net
+        }
+      }
+    }
+  }
+  set file [open $lef w]
+  puts -nonewline $file [join $kept \n]
+  close $file
+  utl::report "abstract: M6 left open for the top, with [dict get $m6_straps VDD] VDD and [dict get $m6_straps VSS] VSS straps as pins"
 }

@@ -11,5 +11,7 @@ export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
 # routing
-# Partition nets stop at M6, so that the top can cross the partitions on M7.
-export MAX_ROUTING_LAYER = M6
+# Partition nets stop at M5. M6 holds only the partition's supply straps
+# and pins, and the top routes east-west over the partition on M6 between
+# them, and north-south on M7.
+export MAX_ROUTING_LAYER = M5

@@ -179,8 +179,17 @@ module wge_tile
   end
 
 `ifndef SYNTHESIS
+  // Registers power up in any state, so the check starts once a reset has
+  // reached the array.
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (reset_n && read_valid && (error_we[read_bank] || activation_we[read_bank])) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n && read_valid && (error_we[read_bank] || activation_we[read_bank])) begin
       $error("write to bank %0d while the array reads it", read_bank);
     end
   end
