@@ -6,6 +6,58 @@ lassign $::forwarded_clock buffer pin root_name
 set root_net [$block findNet $root_name]
 [[$block findInst $buffer] findITerm $pin] connect $root_net
 
+# clock gates up their branch
+# The tree builder clocks a gate like a register, at the end of a branch,
+# and then builds two or three levels below it, so gated registers arrive
+# after the free ones. A gate whose branch has a buffer within 25 um one or
+# two levels up moves its clock pin onto that buffer's input net. A longer
+# reach gave the gate an unbuffered long wire and made it later.
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+proc inst_microns {inst} {
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clocking/u_lock_gate/u_icg"} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set target $net
+  lassign [inst_microns $inst] gate_x gate_y
+  for {set level 0} {$level < 2} {incr level} {
+    set driver [net_driver_iterm $target]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[cell_input [$driver getInst]] getNet]
+    set upper_driver [net_driver_iterm $upper]
+    if {$upper_driver eq ""} {
+      break
+    }
+    lassign [inst_microns [$upper_driver getInst]] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > 25.0} {
+      break
+    }
+    set target $upper
+  }
+  if {$target ne $net} {
+    $clock_pin disconnect
+    $clock_pin connect $target
+    incr lifted
+  }
+}
+utl::report "clock gates moved up their branch: $lifted"
+
 # partition trunk
 # The partitions' clock pins join the root net through a buffer of their
 # own, placed at the lock gate, and long wires on the way are buffered.
@@ -206,5 +258,13 @@ foreach entry $::partition_clocks {
   utl::report [format "%s registers %.1f ps" $inst [partition_latency $inst]]
 }
 utl::report [format "top registers %.1f ps" [top_mean]]
+
+# The resizer stops adding buffers at 20% of the instance count, which the
+# top's hold repair reached (RSZ-0060 at 6,541 buffers, -120 ps left) with
+# its partitions counted as single instances.
+rename repair_timing_helper stock_repair_timing_helper
+proc repair_timing_helper {args} {
+  stock_repair_timing_helper {*}$args -max_buffer_percent 35
+}
 
 source flow/lib/cts_repair.tcl

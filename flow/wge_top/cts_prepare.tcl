@@ -1,5 +1,22 @@
 source flow/lib/cts_detach.tcl
 
+# clock gates
+# The RTL's clock gate is ICGx2, which drove the lock gate's output and each
+# gated group's subtree with slews of 120 to 255 ps and delays of 74 to
+# 109 ps at the slow corner. ICGx4 has the same pins and function; with it,
+# the top's registers arrived about 100 ps earlier in a trial tree on the
+# placed top (mean 669 to 572 ps, before balancing).
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICGx2_(ASAP7_75t_[RLS]+)$} $master -> flavour]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_$flavour]
+    incr upsized
+  }
+}
+utl::report "clock gates upsized to ICGx4: $upsized"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
 # partition clock pins
 # Each partition is clocked from a trunk of its own, added after the tree,
 # so that its internal insertion can be balanced against the top's registers.
