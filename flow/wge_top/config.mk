@@ -35,6 +35,7 @@ export FAST_ADDITIONAL_LIBS = $(wildcard $(PLL_VIEWS)/npu_pll_ff.lib $(TILE_VIEW
 export PRE_FLOORPLAN_TCL = flow/wge_top/outline.tcl
 export POST_MACRO_PLACE_TCL = flow/wge_top/clock.tcl
 export PDN_TCL = flow/wge_top/pdn.tcl
+export POST_PDN_TCL = flow/wge_top/pdn_finish.tcl
 
 # placement
 # Repair buffers long wires where the wire runs, which is over a partition

@@ -114,6 +114,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # partitions
 # Their supply pins are M6 straps, joined from the M7 straps that cross them.
+# Their abstracts leave M6 open for the top's signal nets, so the top's own
+# M6 straps are kept off them by M6 routing blockages over the partitions
+# while the grid is drawn (else they ran across the partitions' pins of the
+# other net); flow/wge_top/pdn_finish.tcl removes the blockages again.
+set ::partition_blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {wge_tile wge_dequant}} {
+    set box [$inst getBBox]
+    lappend ::partition_blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wge_tile wge_dequant}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
