@@ -60,7 +60,12 @@ utl::report "clock gates moved up their branch: $lifted"
 
 # partition trunk
 # The partitions' clock pins join the root net through a buffer of their
-# own, placed at the lock gate, and long wires on the way are buffered.
+# own, placed at the lock gate. From there each partition gets a chain of
+# buffers along the channels (cts_trunk.tcl): west above the dequantizer, down
+# the channel between the east tile column and the dequantizer to the
+# spine, and along the spine to its pin. One net from the root to all five
+# pins, buffered by repair_clock_nets alone, reached the far tiles' pins at
+# about 420 ps (run t6).
 set partition_pins {}
 foreach entry $::partition_clocks {
   lassign $entry inst master
@@ -74,12 +79,13 @@ foreach iterm [$root_net getITerms] {
 }
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
-set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
+set root_x [expr {double($root_x) / $dbu}]
+set root_y [expr {double($root_y) / $dbu}]
 insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $root_name -load_pins [get_pins $partition_pins] \
-  -location $root_location -buffer_name partition_clock_root -net_name partition_clock
+  -location [list $root_x $root_y] -buffer_name partition_clock_root -net_name partition_clock
 set trunk_net [get_nets -of_objects [get_pins [lindex $partition_pins 0]]]
 set trunk_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects $trunk_net -filter "direction==output"]]]
-repair_clock_nets
+source flow/wge_top/cts_trunk.tcl
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -258,13 +264,5 @@ foreach entry $::partition_clocks {
   utl::report [format "%s registers %.1f ps" $inst [partition_latency $inst]]
 }
 utl::report [format "top registers %.1f ps" [top_mean]]
-
-# The resizer stops adding buffers at 20% of the instance count, which the
-# top's hold repair reached (RSZ-0060 at 6,541 buffers, -120 ps left) with
-# its partitions counted as single instances.
-rename repair_timing_helper stock_repair_timing_helper
-proc repair_timing_helper {args} {
-  stock_repair_timing_helper {*}$args -max_buffer_percent 35
-}
 
 source flow/lib/cts_repair.tcl

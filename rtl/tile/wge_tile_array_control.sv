@@ -132,8 +132,17 @@ module wge_tile_array_control (
   assign accumulate_first = product_tag.first_step;
 
 `ifndef SYNTHESIS
+  // Registers power up in any state, so the check starts once a reset has
+  // reached the control.
+  logic reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && product_first && accumulator_full && !handoff) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && product_first && accumulator_full && !handoff) begin
       $error("first product of a chunk overwrites accumulators not yet in the shadow registers");
     end
   end
