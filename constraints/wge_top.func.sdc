@@ -48,19 +48,42 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # neighbour clock
-# The fabric and the vector unit build their trees to 595 ps from the PLL output, later than the engine's own
-# registers. Every stream port is also timed against that later edge, taking whichever reading of a budget is
-# worse: a stream output must hold until the neighbour's edge, and a stream input may arrive that much later.
-# Before the tree is built the registers are ideal, so the offset is taken from the planned insertion of 500 ps.
-# With several corners loaded, the earliest corner's mean gives the longest hold requirement and is taken.
+# The fabric and the vector unit build their trees to 595 ps from the PLL output at the slow corner, later
+# than the engine's own registers. Every stream port is also timed against that later edge, taking whichever
+# reading of a budget is worse: a stream output must hold until the neighbour's edge, and a stream input may
+# arrive that much later. Their trees are built in the same kit as the engine's, so at the other corners
+# their 595 ps scale as a tree's delay does: by 0.722 at TT and 0.568 at FF, the ratios of the tile's own
+# clock arrival at sign-off (254.0, 183.4 and 144.2 ps). Before the tree is built the registers are ideal,
+# so the offset is taken from the planned insertion of 500 ps. In a session with several corners, each
+# corner's offset is taken and the largest one set.
+proc neighbour_scale {corner} {
+  switch -glob -nocase -- $corner {
+    *ff* - *fast* - *bc* {return 0.568}
+    *tt* - *typ* {return 0.722}
+    default {return 1.0}
+  }
+}
 set neighbour_arrival 595
-if {[catch {mean_clock_arrival core_clk} engine_arrival]} {
-  set engine_arrival [tcl::mathfunc::min {*}[lmap scene [get_scenes *] {mean_clock_arrival core_clk $scene}]]
+proc neighbour_offset_at {corner engine_arrival} {
+  set scale [neighbour_scale $corner]
+  if {$engine_arrival == 0} {
+    set engine_arrival [expr {500.0 * $scale}]
+  }
+  expr {595.0 * $scale - $engine_arrival}
 }
-if {$engine_arrival == 0} {
-  set engine_arrival 500
+if {![catch {mean_clock_arrival core_clk} engine_arrival]} {
+  set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "slow"}]
+  set offsets [list [neighbour_offset_at $corner $engine_arrival]]
+} else {
+  set offsets {}
+  foreach scene [get_scenes *] {
+    if {[catch {get_name $scene} name]} {
+      set name $scene
+    }
+    lappend offsets [neighbour_offset_at $name [mean_clock_arrival core_clk $scene]]
+  }
 }
-set neighbour_offset [expr {max(0.0, $neighbour_arrival - $engine_arrival)}]
+set neighbour_offset [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
 
 set core_reference [at_mean_arrival core_clk]
 
