@@ -20,7 +20,7 @@ place_inputs = scripts/scan_stitch.tcl flow/lib/port_buffers.tcl flow/lib/place_
 cts_inputs = flow/backend.mk $(wildcard flow/lib/cts_*.tcl flow/$(1)/cts_*.tcl constraints/$(1).*.sdc) \
 	$(if $(filter wge_top,$(1)),flow/lib/clock_latency.tcl)
 route_inputs = flow/backend.mk $(wildcard flow/lib/route_*.tcl flow/$(1)/route_*.tcl)
-finish_inputs = flow/backend.mk $(wildcard flow/lib/finish_*.tcl flow/$(1)/finish_*.tcl $(call results,$(1))/eco_changes.txt)
+finish_inputs = flow/backend.mk $(wildcard flow/lib/finish_*.tcl flow/$(1)/finish_*.tcl)
 abstract_inputs = flow/lib/abstract.tcl
 
 .PHONY: synth floorplan place clean test handoff signoff power-sources
@@ -59,15 +59,7 @@ route-%: cts-%
 	$(call restart,$*,5,$(call route_inputs,$*))
 	$(call orfs,$*) route
 
-# ECO on the routed database (flow/lib/eco.tcl): electrical repair with the
-# extracted parasitics, and the changed nets routed again. It rewrites the
-# route stage's result only where it repairs something, and lists the
-# changes in eco_changes.txt, which the finishing stage counts among its
-# inputs.
-eco-%: route-%
-	$(call orfs,$*) run RUN_SCRIPT=flow/lib/eco.tcl RUN_LOG_NAME_STEM=5_4_eco CORNER=WC NUM_CORES=6
-
-gds-%: eco-%
+gds-%: route-%
 	$(call restart,$*,6,$(call finish_inputs,$*))
 	$(call orfs,$*) finish
 
