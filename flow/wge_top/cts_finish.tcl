@@ -265,4 +265,16 @@ foreach entry $::partition_clocks {
 }
 utl::report [format "top registers %.1f ps" [top_mean]]
 
+# Hold repair at the top stops at 12% of the instance count in buffers, with
+# no margin. In runs t7 and t8 it reached the resizer's limit of 20% (6,292
+# buffers) with -45 ps left, mostly on scan inputs between neighbours of a
+# chain in clock groups up to 100 ps apart, and 18 of the buffers then found
+# no place in the channels (DPL-0036), which stopped the stage. The hold
+# misses that remain are listed, not repaired here.
+set ::env(HOLD_SLACK_MARGIN) 0
+rename repair_timing_helper stock_repair_timing_helper
+proc repair_timing_helper {args} {
+  stock_repair_timing_helper {*}$args -max_buffer_percent 12
+}
+
 source flow/lib/cts_repair.tcl
