@@ -277,4 +277,85 @@ proc repair_timing_helper {args} {
   stock_repair_timing_helper {*}$args -max_buffer_percent 12
 }
 
+# In runs t8 and t9 the same 18 hold buffers found no place whatever the
+# number of hold buffers (3,776 or 6,292), so they stand where no row has
+# room within the legalizer's reach. If legalization fails, the hold buffers
+# that overlap a cell, a macro or a placement blockage, or stand off the
+# rows, are removed again (their paths stay on the list of misses) and
+# legalization runs once more. The database before the removal is kept as
+# 4_1_cts_unplaced.odb for a look at where they were.
+proc illegal_hold_buffers {} {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set taken {}
+  set blocked {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      continue
+    }
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set illegal {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
+    set y [$box yMin]
+    set bad [expr {![dict exists $rows $y]}]
+    if {!$bad} {
+      lassign [dict get $rows $y] row_x1 row_x2
+      set bad [expr {$x1 < $row_x1 || $x2 > $row_x2}]
+    }
+    if {!$bad && [dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        if {$x1 < [lindex $span 1] && $x2 > [lindex $span 0] && [lindex $span 2] ne [$inst getName]} {
+          set bad 1
+          break
+        }
+      }
+    }
+    if {!$bad} {
+      foreach area $blocked {
+        lassign $area bx1 by1 bx2 by2
+        if {$x1 < $bx2 && $x2 > $bx1 && $y < $by2 && [$box yMax] > $by1} {
+          set bad 1
+          break
+        }
+      }
+    }
+    if {$bad} {
+      lappend illegal [$inst getName]
+    }
+  }
+  return $illegal
+}
+rename detailed_placement stock_detailed_placement
+proc detailed_placement {args} {
+  if {![catch {stock_detailed_placement {*}$args} message]} {
+    return
+  }
+  write_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
+  set illegal [illegal_hold_buffers]
+  if {![llength $illegal]} {
+    error $message
+  }
+  utl::warn FLW 13 "legalization failed; removing [llength $illegal] hold buffers that have no legal place: [lrange $illegal 0 19]"
+  remove_buffers {*}$illegal
+  stock_detailed_placement {*}$args
+}
+
 source flow/lib/cts_repair.tcl
