@@ -135,3 +135,83 @@ the top (partitions up to M5, or M6 opened for the top's use), or a wider
 spine, which the 12 um channel limit does not allow. A
 shallower tree for the top needs fewer, larger gated groups in its RTL or a
 tree of the project's own below the lock gate.
+
+Second pass (t5 to t10)
+-----------------------
+
+Run t5 built trial trees on the placed top of this pass (clock tree only,
+before the flow's balancing), with the latency of every register from the
+PLL output at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - All registers (min / mean / max)
+     - Free
+     - Gated
+   * - stock options (as in t3)
+     - 88 / 669 / 776
+     - 558 / 587 / 672
+     - 88 / 707 / 776
+   * - clusters of 30 within 100 um
+     - 87 / 620 / 1,033
+     - 451 / 491 / 815
+     - 87 / 680 / 1,033
+   * - and every ICGx2 as ICGx4
+     - 445 / 572 / 669
+     - 445 / 482 / 570
+     - 88 / 613 / 669
+   * - and gates moved up to two levels, within 25 um
+     - 445 / 558 / 670
+     - 445 / 487 / 570
+     - 500 / 591 / 670
+
+The lock gate, an ICGx2, drove the root wire with a 255 ps slew (109 ps of
+delay); each gated group's ICGx2 took 74 ps more before its own subtree.
+Moving gates up their branch without a limit on the reach left them on
+long unbuffered wires and made the stats groups later (805 to 823 ps).
+The late groups that remain are the max-abs entries and the output skid in
+the statistics strip, in the die's south-east corner, 646 to 670 ps.
+
+The partitions' pins (one net from a buffer at the lock gate, buffered by
+repair_clock_nets) reached the far tiles at about 420 ps in t6, so the far
+tiles' registers (pin plus 243 ps inside) set the target at 666 ps and every
+top register was delayed to it (mean 690 ps). A chain of buffers for each
+partition along the channels gave, at the far tiles' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - far tiles
+     - near tiles
+     - dequantizer
+   * - BUFx12 every 50 um
+     - 397 ps
+     - 323 ps
+     - 283 ps
+   * - BUFx24 every 80 um
+     - 372 ps
+     - 316 ps
+     - 274 ps
+   * - BUFx16f every 65 um
+     - 366 ps
+     - 302 ps
+     - 265 ps
+
+The lock gate's output is at 151 ps and the partition root buffer's at
+about 200 ps, so the 283 um from the lock gate to the far tiles' pins cost
+about 170 ps. With the chains of BUFx16f, run t8's tree had the top's
+registers at a mean of 575 ps before balancing, the target at 612 ps (the
+far tiles), and after balancing 629 ps for the top's registers and 631 to
+643 ps for the partitions'.
+
+Hold repair then stopped the stage in t7, t8 and t9. In t7 the stream
+outputs were held until the neighbours' 595 ps at every corner, which at FF
+asked about 200 ps of hold (-172 ps before repair); the neighbours' tree now
+scales with the corner. In t8 and t9 most of the 5,878 hold misses were on
+scan inputs between chain neighbours in clock groups up to 100 ps apart
+(-104 ps before repair): with the resizer's limit of 20% (6,292 buffers)
+-45 ps was left, with 12% (3,776) -5.9 ps; both times the same 18 buffers
+found no place in the channels (DPL-0036).
