@@ -277,84 +277,85 @@ proc repair_timing_helper {args} {
   stock_repair_timing_helper {*}$args -max_buffer_percent 12
 }
 
-# In runs t8 and t9 the same 18 hold buffers found no place whatever the
-# number of hold buffers (3,776 or 6,292), so they stand where no row has
-# room within the legalizer's reach. If legalization fails, the hold buffers
-# that overlap a cell, a macro or a placement blockage, or stand off the
-# rows, are removed again (their paths stay on the list of misses) and
-# legalization runs once more. The database before the removal is kept as
-# 4_1_cts_unplaced.odb for a look at where they were.
-proc illegal_hold_buffers {} {
-  set block [ord::get_db_block]
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    dict set rows [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-  set taken {}
-  set blocked {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      continue
+# In runs t8 and t9 the same 18 hold buffers found no place: the resizer had
+# put them over tile 2 (x 175 to 177 um, y 154 to 166 um), beside drivers on
+# nets that cross it, and the nearest row is further than the legalizer's
+# reach. Before legalization, every hold buffer over a partition or the PLL
+# is moved to the nearest point outside it. If legalization still fails,
+# the hold buffers that are still over a macro or a placement blockage are
+# removed (their paths stay among the listed hold misses) and it runs once
+# more; the database before that is kept as 4_1_cts_unplaced.odb.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
-  foreach blockage [$block getBlockages] {
+  foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
-    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set illegal {}
-  foreach inst [$block getInsts] {
+  return $boxes
+}
+proc hold_buffers_over_macros {} {
+  set found {}
+  set boxes [macro_boxes]
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match hold* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
-    set x1 [$box xMin]
-    set x2 [$box xMax]
-    set y [$box yMin]
-    set bad [expr {![dict exists $rows $y]}]
-    if {!$bad} {
-      lassign [dict get $rows $y] row_x1 row_x2
-      set bad [expr {$x1 < $row_x1 || $x2 > $row_x2}]
-    }
-    if {!$bad && [dict exists $taken $y]} {
-      foreach span [dict get $taken $y] {
-        if {$x1 < [lindex $span 1] && $x2 > [lindex $span 0] && [lindex $span 2] ne [$inst getName]} {
-          set bad 1
-          break
-        }
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend found [list $inst $area]
+        break
       }
-    }
-    if {!$bad} {
-      foreach area $blocked {
-        lassign $area bx1 by1 bx2 by2
-        if {$x1 < $bx2 && $x2 > $bx1 && $y < $by2 && [$box yMax] > $by1} {
-          set bad 1
-          break
-        }
-      }
-    }
-    if {$bad} {
-      lappend illegal [$inst getName]
     }
   }
-  return $illegal
+  return $found
+}
+proc move_hold_buffers_off_macros {} {
+  set die [[ord::get_db_block] getDieArea]
+  set moved 0
+  foreach entry [hold_buffers_over_macros] {
+    lassign $entry inst area
+    lassign $area x1 y1 x2 y2
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    # nearest edge of the macro, and just past it
+    set options [list [list [expr {$x1 - $width}] $y [expr {$x - $x1 + $width}]] \
+                      [list $x2 $y [expr {$x2 - $x}]] \
+                      [list $x [expr {$y1 - $height}] [expr {$y - $y1 + $height}]] \
+                      [list $x $y2 [expr {$y2 - $y}]]]
+    set best [lindex [lsort -integer -index 2 $options] 0]
+    lassign $best new_x new_y
+    set new_x [expr {min(max($new_x, [$die xMin]), [$die xMax] - $width)}]
+    set new_y [expr {min(max($new_y, [$die yMin]), [$die yMax] - $height)}]
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return $moved
 }
 rename detailed_placement stock_detailed_placement
 proc detailed_placement {args} {
+  set moved [move_hold_buffers_off_macros]
+  if {$moved} {
+    utl::report "hold buffers moved off the macros before legalization: $moved"
+  }
   if {![catch {stock_detailed_placement {*}$args} message]} {
     return
   }
   write_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
-  set illegal [illegal_hold_buffers]
-  if {![llength $illegal]} {
+  set stranded [lmap entry [hold_buffers_over_macros] {[lindex $entry 0] getName}]
+  if {![llength $stranded]} {
     error $message
   }
-  utl::warn FLW 13 "legalization failed; removing [llength $illegal] hold buffers that have no legal place: [lrange $illegal 0 19]"
-  remove_buffers {*}$illegal
+  utl::warn FLW 13 "legalization failed; removing [llength $stranded] hold buffers over macros: [lrange $stranded 0 19]"
+  remove_buffers {*}$stranded
   stock_detailed_placement {*}$args
 }
 
