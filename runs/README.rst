@@ -179,3 +179,58 @@ and DRC counts are not available before routing ("-").
      - 23,319
      - 4,647
      - `top clock tree <top_clock_tree.rst>`_
+   * - g1
+     - wge_top (t4 placement)
+     - global routing trial, partitions open on M6
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - `top routing layers <top_layers.rst>`_
+   * - r3
+     - wge_tile (M1 to M5)
+     - GDS, signoff (pass)
+     - +98.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,646
+     - 3,513
+     - `top routing layers <top_layers.rst>`_
+   * - r3
+     - wge_dequant (M1 to M5)
+     - GDS, signoff (slew open)
+     - +63.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 34,481
+     - 4,923
+     - `top routing layers <top_layers.rst>`_
+   * - t5
+     - wge_top
+     - clock tree trials (tree only)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `top clock tree <top_clock_tree.rst>`_
+   * - t6 to t10
+     - wge_top
+     - clock tree (stopped in hold repair or legalization)
+     - -107.3
+     - -2,621
+     - -5.9
+     - -
+     - -
+     - -
+     - -
+     - `top clock tree <top_clock_tree.rst>`_
