@@ -8,3 +8,8 @@ foreach iterm [$pll getITerms] {
     $net setNonDefaultRule NULL
   }
 }
+
+# The global route stage's timing repair adds hold buffers too, and in run
+# t11 one of them (hold7570) stood over a partition and stopped the stage's
+# legalization (DPL-0036). The same moves as after the tree apply here.
+source flow/wge_top/route_legalize.tcl

@@ -1,0 +1,86 @@
+# Hold buffers over the partitions, before legalization (sourced by
+# route_prepare.tcl for the global route stage's repair; the clock tree
+# stage has the same procedures in cts_finish.tcl).
+#
+# In runs t8 and t9 the same 18 hold buffers found no place: the resizer had
+# put them over tile 2 (x 175 to 177 um, y 154 to 166 um), beside drivers on
+# nets that cross it, and the nearest row is further than the legalizer's
+# reach. Before legalization, every hold buffer over a partition or the PLL
+# is moved to the nearest point outside it. If legalization still fails,
+# the hold buffers that are still over a macro or a placement blockage are
+# removed (their paths stay among the listed hold misses) and it runs once
+# more; the database before that is kept as 5_1_grt_unplaced.odb.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+proc hold_buffers_over_macros {} {
+  set found {}
+  set boxes [macro_boxes]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
+        lappend found [list $inst $area]
+        break
+      }
+    }
+  }
+  return $found
+}
+proc move_hold_buffers_off_macros {} {
+  set die [[ord::get_db_block] getDieArea]
+  set moved 0
+  foreach entry [hold_buffers_over_macros] {
+    lassign $entry inst area
+    lassign $area x1 y1 x2 y2
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    # nearest edge of the macro, and just past it
+    set options [list [list [expr {$x1 - $width}] $y [expr {$x - $x1 + $width}]] \
+                      [list $x2 $y [expr {$x2 - $x}]] \
+                      [list $x [expr {$y1 - $height}] [expr {$y - $y1 + $height}]] \
+                      [list $x $y2 [expr {$y2 - $y}]]]
+    set best [lindex [lsort -integer -index 2 $options] 0]
+    lassign $best new_x new_y
+    set new_x [expr {min(max($new_x, [$die xMin]), [$die xMax] - $width)}]
+    set new_y [expr {min(max($new_y, [$die yMin]), [$die yMax] - $height)}]
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+  return $moved
+}
+rename detailed_placement stock_detailed_placement
+proc detailed_placement {args} {
+  set moved [move_hold_buffers_off_macros]
+  if {$moved} {
+    utl::report "hold buffers moved off the macros before legalization: $moved"
+  }
+  if {![catch {stock_detailed_placement {*}$args} message]} {
+    return
+  }
+  write_db $::env(RESULTS_DIR)/5_1_grt_unplaced.odb
+  set stranded [lmap entry [hold_buffers_over_macros] {[lindex $entry 0] getName}]
+  if {![llength $stranded]} {
+    error $message
+  }
+  utl::warn FLW 13 "legalization failed; removing [llength $stranded] hold buffers over macros: [lrange $stranded 0 19]"
+  remove_buffers {*}$stranded
+  stock_detailed_placement {*}$args
+}
+
