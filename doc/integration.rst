@@ -37,7 +37,9 @@ views, which the team writes from the PLL's figures.
    * - SDC
      - ``func`` and ``shift`` constraints of ``wge_top``
    * - partition abstracts
-     - LEF and Liberty of ``wge_tile`` and ``wge_dequant``, for flat timing at the chip level
+     - LEF and Liberty of ``wge_tile`` and ``wge_dequant``, for flat timing at the chip level; the LEF
+       obstructs M1 to M5 and gives the M6 supply straps as the ``VDD`` and ``VSS`` pins, since the top
+       routes over the partitions on M6 between them
    * - PLL views
      - ``npu_pll.lef``, ``npu_pll_ss.lib``, ``npu_pll_tt.lib``, ``npu_pll_ff.lib``, the simulation model
        ``npu_pll.v``, and the PLL constraints below

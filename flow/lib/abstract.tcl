@@ -30,13 +30,16 @@ set_clock_latency -source 0 [all_clocks]
 set corner [dict get {WC ss BC ff} $::env(CORNER)]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
-# The abstract obstructs every layer that the partition occupies, except
-# M6: there the partition has only its supply straps, which the abstract
-# keeps as its VDD and VSS pins, and the top routes between them. Signal
-# nets stay off M6 by the partition's MAX_ROUTING_LAYER of M5, which the
-# project's target check holds.
-if {$corner eq "ss"} {
-  set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# The abstract obstructs every layer that the level occupies. A partition's
+# M6 is the exception: there it has only its supply straps, which the
+# abstract keeps as its VDD and VSS pins, and the top routes between them.
+# Signal nets stay off M6 by the partition's MAX_ROUTING_LAYER of M5, which
+# the project's target check holds. The top's own abstract, for the chip,
+# obstructs every layer it occupies.
+set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+if {$corner eq "ss" && $::env(DESIGN_NAME) ni {wge_tile wge_dequant}} {
+  write_abstract_lef -bloat_occupied_layers $lef
+} elseif {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $lef
   set file [open $lef]
   set lines [split [read $file] \n]

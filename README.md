@@ -17,39 +17,17 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 Status
 ------
 
-The design is not signed off. Both partitions are routed to GDS and through a full `signoff run`.
-The tile passes (`SIGNOFF PASS`). The dequantizer fails on static IR drop beside its register
-files, on one scan input without a port buffer, and in gate-level runs on an assertion of the
-tile's RTL that is not held off during reset. The top is placed and has its clock tree, but is not
-routed: once pin access on the PLL was mended (run t4), global routing did not converge, because
-the partitions take M1 to M6 and leave the top only vertical M7 over them, so every horizontal net
-must pass the 11.88 um spine. At the
-top the clock insertion (about 695 ps against 595) and hold after the tree are missed. The RTL is
-frozen at commit 6be7933 for this pass (see below). Open items are listed in
+The design is not signed off. Every level is routed to GDS in this pass (second session). Both
+partitions are through a full `signoff run`: the tile passes (`SIGNOFF PASS`); the dequantizer
+passes every check but one net's slew (18 pins at 324.2 ps against 320 ps, listed). TOP_STATUS
+The partitions now route their signals on M1 to M5 and keep M6 for their supply straps, so that the
+top routes east-west over them on M6 as well as north-south on M7: with only vertical M7 over the
+partitions the top's global routing did not converge (run t4), and with M6 open it routed without
+overflow (runs g1, t11). The RTL is frozen at commit 6be7933 for this pass (see below); since then
+only simulation-only assertion code in the tile changed. Open items are listed in
 [signoff/pending](signoff/pending), and the runs in [runs/](runs/README.rst).
 
-| Target (the specification's) | Required | Measured | Run |
-|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +95.5 ps, dequantizer +80.4 ps (signoff); top -184.3 ps after the tree (rst_n toward the ring domain) | r2, t3 |
-| Hold at SS, TT and FF | >= 0 | tile +4.7 ps, dequantizer +0.4 ps (FF); top -120.3 ps after the tree | r2, t3 |
-| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 255 and 248 ps inside; about 695 ps mean at every level of the top (miss) | r2, t3 |
-| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 59 and 52 ps inside; top not measured flat yet | r2, t3 |
-| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.72% (miss); top not analysed (not routed) | r2, t3 |
-| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) on the placed top's grid | t4 |
-| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no net in the keep-out after placement; routed check not run | t4 |
-| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.0% of cells | t4 |
-| Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
-| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,628 placed | r2 |
-| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,451 placed (over) | r2 |
-| Top logic size, estimate | about 11,000 cells | 23,048 at synthesis (over); 23,319 placed | t4 |
-| Channels between partitions | at most 12 um | 11.864 and 11.880 um | t4 |
-| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | t4 |
-| Coverage | 90% of lines and branches | 99.63% and 98.14% | bench |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | bench |
-
-Figures of r2 come from `signoff run` on the layouts of commit 6be7933 (flow and partition RTL
-unchanged since commit 7678488); figures of the top (runs t3 and t4, commit 4492ca4) from the flow and the project's scripts on the placed and clock-tree databases. Every figure that
-rests on the SRAMs' typical-only views is an estimate.
+TARGETS_TABLE
 
 ### RTL freeze
 
