@@ -71,7 +71,9 @@ abstract-%: gds-%
 		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ss CORNER=WC
 	@test -f $(call results,$*)/$*_ff.lib || \
 		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ff CORNER=BC
-	@ls $(addprefix $(call results,$*)/$*,.lef _ss.lib _ff.lib) > /dev/null
+	@test -f $(call results,$*)/$*_tt.lib || \
+		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_tt CORNER=TC
+	@ls $(addprefix $(call results,$*)/$*,.lef _ss.lib _tt.lib _ff.lib) > /dev/null
 
 cells-%:
 	$(call orfs,$*) run RUN_SCRIPT=scripts/count_cells.tcl ODB_FILE=$(call results,$*)/$(or $(STAGE),1_synth).odb COUNT_STAGE=$(or $(STAGE),1_synth)
@@ -90,7 +92,7 @@ handoff: abstract-wge_top
 	rm -rf $(handoff) && mkdir -p $(handoff)/wge_tile $(handoff)/wge_dequant $(handoff)/npu_pll
 	cp $(addprefix $(call results,wge_top)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc wge_top.lef wge_top_ss.lib wge_top_ff.lib) $(handoff)
 	cp constraints/wge_top.func.sdc constraints/wge_top.shift.sdc $(handoff)
-	$(foreach level,$(PARTITIONS),cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(level).lef $(level)_ss.lib $(level)_ff.lib) $(handoff)/$(level);)
+	$(foreach level,$(PARTITIONS),cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) $(handoff)/$(level);)
 	cp ip/npu_pll/npu_pll.lef ip/npu_pll/npu_pll_ss.lib ip/npu_pll/npu_pll_tt.lib ip/npu_pll/npu_pll_ff.lib ip/npu_pll/npu_pll.v $(handoff)/npu_pll
 	cd $(handoff) && find . -type f | sort | xargs sha256sum > manifest.sha256
 

@@ -29,3 +29,11 @@ wge_tile,setup_slack_ns,0.098126
 wge_tile,synth_cells,25562
 wge_tile,timed_endpoints,10380
 wge_tile,wire_length_um,111939
+wge_top,bench_cycles,16797
+wge_top,bench_macs_per_cycle,96
+wge_top,bench_tile_columns,6
+wge_top,cell_area_um2,5503.8
+wge_top,core_area_um2,75506.7
+wge_top,die_area_um2,75506.7
+wge_top,macs_per_cycle_per_column,16
+wge_top,wire_length_um,283262

@@ -73,3 +73,29 @@ partitions' edges (296 pieces, none over a partition), and the partitions
 still get 160 to 384 M6 to M7 vias on each net from the M7 straps that cross
 them. The blockages are removed after the grid, so that signal nets may use
 M6 there.
+
+The top routed (t11)
+--------------------
+
+Run t11 took the top from synthesis to GDS with the partitions of r3: the
+tree stage (hold repair to 12% of the instances, 91 hold buffers moved off
+the partitions before legalization), global routing with no overflow in
+55 s, the stage's own repair (one hold buffer over a partition removed
+again), and detailed routing in 1 h 28 min at 6 threads:
+
+.. code-block:: text
+
+   0th optimization 12635, 1st 1686, 2nd 1094, 3rd 217, 5th 170, 10th 115,
+   12th 90, ... 64th 34 violations
+   Metal Spacing on M5: inst:u_pll and pll_clk, pll_lock, pll_rst, pll_en,
+   pll_div[0..11], ref_clk (two markers a pin)
+
+All 34 remaining markers lie between the PLL's signal pins and the PLL
+view's own M5 obstruction 24 nm beside them. ``signoff run`` on the top
+then found a follow-pin rail at y 185.49 um across the whole die, through
+tiles 0 and 2 (VDD shorted to VSS through them, four shorts to their M2
+obstruction); the rows there are cut for the PLL's keep-out, and pdngen ran
+that row edge's rail across the partitions. The grid step now cuts rails
+over partitions (not yet rerun). The top's IR figure (2.34% on VDD, 5.44%
+on VSS, worst in tiles 1 and 3 at the same x as the short) comes from the
+layout with the short and is not a reading of the grid.

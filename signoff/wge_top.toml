@@ -45,14 +45,14 @@ model = ["tb/models/fakeregfile_128x64.v"]
 name = "wge_tile"
 lef = "build/wge_tile/results/asap7/wge_tile/base/wge_tile.lef"
 gds = "build/wge_tile/results/asap7/wge_tile/base/6_final.gds"
-lib = { slow = "build/wge_tile/results/asap7/wge_tile/base/wge_tile_ss.lib", fast = "build/wge_tile/results/asap7/wge_tile/base/wge_tile_ff.lib" }
+lib = { slow = "build/wge_tile/results/asap7/wge_tile/base/wge_tile_ss.lib", typical = "build/wge_tile/results/asap7/wge_tile/base/wge_tile_tt.lib", fast = "build/wge_tile/results/asap7/wge_tile/base/wge_tile_ff.lib" }
 report = "build/signoff/wge_tile/report.json"
 
 [[macro]]
 name = "wge_dequant"
 lef = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant.lef"
 gds = "build/wge_dequant/results/asap7/wge_dequant/base/6_final.gds"
-lib = { slow = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant_ss.lib", fast = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant_ff.lib" }
+lib = { slow = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant_ss.lib", typical = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant_tt.lib", fast = "build/wge_dequant/results/asap7/wge_dequant/base/wge_dequant_ff.lib" }
 report = "build/signoff/wge_dequant/report.json"
 
 [[inserted]]

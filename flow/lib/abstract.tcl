@@ -27,7 +27,7 @@ set_clock_latency -source 0 [all_clocks]
 
 # Only one corner's libraries are loaded in a session. With several, the
 # fast model takes the slow corner's delays.
-set corner [dict get {WC ss BC ff} $::env(CORNER)]
+set corner [dict get {WC ss BC ff TC tt} $::env(CORNER)]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # The abstract obstructs every layer that the level occupies. A partition's

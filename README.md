@@ -12,14 +12,25 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 
 ![Routed tile partition](doc/figures/wge_tile_routed.png)
 
-*Routed tile partition (cells; SRAMs on the east edge), run r2 at commit 6be7933.*
+*Routed tile partition (cells; SRAMs on the east edge), run r3 at commit fc02add.*
 
 Status
 ------
 
-The design is not signed off. Every level is routed to GDS in this pass (second session). Both
+The design is not signed off. Every level is routed to GDS in this pass. Both
 partitions are through a full `signoff run`: the tile passes (`SIGNOFF PASS`); the dequantizer
-passes every check but one net's slew (18 pins at 324.2 ps against 320 ps, listed). TOP_STATUS
+passes every check but one net's slew (18 pins at 324.2 ps against 320 ps, listed: `SIGNOFF OPEN`). The top
+(run t11) is placed, has its clock tree, is routed with no global-route overflow and 34 detailed-route
+markers (all between the PLL's signal pins and the PLL view's own M5 obstruction), and has a GDS with
+the partitions merged; its `signoff run` fails (see the table and below). In that run power and IR
+could not read the tile's report, which a tile run was writing at the time; they were run again alone
+(`--only power,ir,levels`, no sign-off): 127.3 mW, and the IR figure below. Scan shift through all 16
+chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%.
+Missed at the top: clock insertion (672 ps against 595) and skew (218 ps against 100), the rst_n bound
+toward the ring domain (recovery -45.9 ps at sign-off), hold (-14.3 ps at SS, -18.6 ps at FF, mostly
+scan inputs between chain neighbours in different clock groups), the clock slew of one distributor
+leaf (351.6 ps against 320), 277 synchronizer crossings with no `[[crossing]]` entry, and a rail that
+crossed tiles 0 and 2 and shorted VDD to VSS through them (the flow now cuts it; not yet rerun).
 The partitions now route their signals on M1 to M5 and keep M6 for their supply straps, so that the
 top routes east-west over them on M6 as well as north-south on M7: with only vertical M7 over the
 partitions the top's global routing did not converge (run t4), and with M6 open it routed without
@@ -27,7 +38,36 @@ overflow (runs g1, t11). The RTL is frozen at commit 6be7933 for this pass (see 
 only simulation-only assertion code in the tile changed. Open items are listed in
 [signoff/pending](signoff/pending), and the runs in [runs/](runs/README.rst).
 
-TARGETS_TABLE
+| Target (the specification's) | Required | Measured | Run |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps (signoff); top met in func mode at SS, TT and FF (signoff's slack check fails on hold, on rst_n's recovery and removal, and on shift-mode port paths), -49.3 ps flat across the levels | r3, t11 |
+| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -14.3 ps (SS), -18.6 ps (FF) at signoff, -20.9 ps flat (FF) | r3, t11 |
+| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 672 ps at SS (miss), test_clk 629 ps on the sinks the timer clocks (miss) | r3, t11 |
+| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 218 ps at SS, 166 ps at FF (miss) | r3, t11 |
+| clk_out delay from the PLL output (hand-off figure) | stated | 174.8 ps at SS, 90.6 ps at FF (flat) | t11 |
+| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.34% (VDD) and 5.44% (VSS), read on the layout with the rail short, so not a reading of the grid | r3, t11 |
+| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) on the routed top | t11 |
+| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell; only the PLL's own 17 nets in the keep-out, in the pin corridor (the project's check fails them, listed for review) | t11 |
+| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | r3, t11 |
+| Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
+| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | r3 |
+| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | r3 |
+| Top logic size, estimate | about 11,000 cells | 23,048 at synthesis (over); 32,964 after routing with clock, repair and hold buffers | t11 |
+| Channels between partitions | at most 12 um | 11.864 and 11.880 um | t11 |
+| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | t11 |
+| Coverage | 90% of lines and branches | 99.63% and 98.14% | bench |
+| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes at every level | bench |
+
+Figures of r3 come from `signoff run` on the partitions' layouts built at commit fc02add (RTL of
+6be7933; the tile's assertion code changed at 4653bc0 without changing its netlist); figures of t11
+from `signoff run` on the top's layout built at commit c85c3d7 (synthesis to the clock tree at ae2074f)
+and from the project's checks (`scripts/`) on the final netlists and extraction of all levels. Every
+figure that rests on the SRAMs' typical-only views is an estimate.
+
+![Routed top](doc/figures/wge_top_routed.png)
+
+*Routed top (cells and fill; tiles in two rows with the spine between them, the dequantizer in the
+east column, the PLL in the north-east corner), run t11 at commit c85c3d7.*
 
 ### RTL freeze
 
