@@ -234,3 +234,14 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `top clock tree <top_clock_tree.rst>`_
+   * - t11
+     - wge_top
+     - GDS, signoff (fails)
+     - setup met (func); -49.3 flat
+     - -102 flat
+     - -18.6
+     - 0
+     - 34
+     - 32,964
+     - 5,504
+     - `top routing layers <top_layers.rst>`_
