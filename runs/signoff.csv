@@ -35,5 +35,13 @@ wge_top,bench_tile_columns,6
 wge_top,cell_area_um2,5503.8
 wge_top,core_area_um2,75506.7
 wge_top,die_area_um2,75506.7
+wge_top,excepted_endpoints,406
+wge_top,exceptions,18
+wge_top,hold_slack_ns,-0.144968
 wge_top,macs_per_cycle_per_column,16
+wge_top,max_delays_ns,1.176
+wge_top,period_ns,20
+wge_top,setup_slack_ns,-0.582095
+wge_top,synth_cells,23196
+wge_top,timed_endpoints,18842
 wge_top,wire_length_um,283262

@@ -22,7 +22,8 @@ partitions are through a full `signoff run`: the tile passes (`SIGNOFF PASS`); t
 passes every check but one net's slew (18 pins at 324.2 ps against 320 ps, listed: `SIGNOFF OPEN`). The top
 (run t11) is placed, has its clock tree, is routed with no global-route overflow and 34 detailed-route
 markers (all between the PLL's signal pins and the PLL view's own M5 obstruction), and has a GDS with
-the partitions merged; its `signoff run` fails (see the table and below). In that run power and IR
+the partitions merged; its `signoff run` fails on crossings, routing, LVS (the short below), slack, clocks,
+electrical, power, IR and levels, and passes 20 checks, DRC among them (157 of 782 windows drawn). In that run power and IR
 could not read the tile's report, which a tile run was writing at the time; they were run again alone
 (`--only power,ir,levels`, no sign-off): 127.3 mW, and the IR figure below. Scan shift through all 16
 chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%.
