@@ -74,14 +74,18 @@ proc neighbour_offset_at {corner engine_arrival} {
 if {![catch {mean_clock_arrival core_clk} engine_arrival]} {
   set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "slow"}]
   set offsets [list [neighbour_offset_at $corner $engine_arrival]]
+  set core_arrival $engine_arrival
 } else {
   set offsets {}
+  set arrivals {}
   foreach scene [get_scenes *] {
     if {[catch {get_name $scene} name]} {
       set name $scene
     }
-    lappend offsets [neighbour_offset_at $name [mean_clock_arrival core_clk $scene]]
+    lappend arrivals [mean_clock_arrival core_clk $scene]
+    lappend offsets [neighbour_offset_at $name [lindex $arrivals end]]
   }
+  set core_arrival [tcl::mathfunc::min {*}$arrivals]
 }
 set neighbour_offset [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
 
@@ -129,6 +133,14 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# rst_n into the ring domain
+# rst_n also clears the reset synchronizer of the PLL controls, in the ring domain, a crossing from core_clk to
+# ring_clk like those above. Its external delay counts from the core registers' mean clock arrival (the
+# reference pin), which -ignore_clock_latency leaves in the path, so the bound is one core period from that
+# arrival: with the port's 588 ps, the wire inside the engine is held within 588 ps. In run t11 the bound
+# above, with the arrival counted in, missed by 46 ps on a 42 ps wire.
+set_max_delay -ignore_clock_latency [expr {1176 + $core_arrival}] -from [get_ports rst_n] -to [get_clocks ring_clk]
 
 # pll lock
 # LOCK leaves the PLL's lock detector on a REF_CLK edge, and ref_clk clocks nothing else. LOCK reaches the

@@ -44,6 +44,12 @@ set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# reset held released
+# The tester holds rst_n high through shift and capture, after the pulse that clears the reset synchronizers,
+# which lie off the chains (the project's scan shift run does the same). Run t11 timed it as a data input, and
+# its asynchronous force of the stream outputs then missed the 5 ns port budgets on both sides (-582 ps).
+set_case_analysis 1 [get_ports rst_n]
+
 # every port against test_clk
 set test_reference [at_mean_arrival test_clk]
 set timed_inputs [get_ports {op_tdata[*] op_tvalid op_tlast op_tuser[*] grad_tready ring_clk ring_rst_n ring_in_valid

@@ -182,30 +182,108 @@ delay_loads $root_name $top_loads $target top_mean
 
 # leaf branches
 # A leaf net whose registers arrive well before the target gets a chain of
-# buffers ahead of them, sized from the delay of one buffer measured above
-# and short of the target, so that the early branches near the root and the
-# lock qualifier's registers join the rest. Timing is read once, at the end.
+# BUFx4 ahead of the buffer that drives it, so that the leaf keeps the tree
+# builder's driver and slew. In run t11 the chain's last BUFx4 drove the
+# leaf's 20 to 30 registers itself, and 1,021 clock pins then missed the
+# 60 ps slew limit at TT. Where the leaf's driver is no buffer, or drives
+# more than the leaf's registers, a BUFx12 at the registers' centre takes
+# them over first, and the chain goes ahead of it. A chained BUFx4 with one
+# load adds less than the loaded one measured above (in run t11 the single
+# pass sized from that one left the lock qualifier 120 ps early), so chains
+# grow in rounds, each measured again, until every leaf lies within half a
+# buffer of the target.
+proc pin_microns {pin} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+proc leaf_entry {net_name pins} {
+  set net [[ord::get_db_block] findNet $net_name]
+  set driver [net_driver_iterm $net]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == [llength $pins]} {
+    set input [cell_input [$driver getInst]]
+    return [[$input getInst] getName]/[[$input getMTerm] getName]
+  }
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_microns $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set name leaf_driver_$::leaf_driver_step
+  incr ::leaf_driver_step
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -load_pins [get_pins $pins] \
+    -location [list [mean $xs] [mean $ys]] -buffer_name $name
+  return $name/A
+}
+proc pin_latencies {} {
+  set found {}
+  dict for {net entries} [register_latencies core_clk] {
+    foreach entry $entries {
+      dict set found [get_full_name [lindex $entry 0]] [lindex $entry 1]
+    }
+  }
+  return $found
+}
+set ::leaf_driver_step 0
 set leaf_step 0
-dict for {net pins} [register_latencies core_clk] {
-  set early [expr {$target - [mean [lmap entry $pins {lindex $entry 1}]]}]
-  set count [expr {int($early / $::delay_per_buffer)}]
-  if {$count < 1} {
+set leaves {}
+dict for {net entries} [register_latencies core_clk] {
+  set early [expr {$target - [mean [lmap entry $entries {lindex $entry 1}]]}]
+  if {$early < $::delay_per_buffer / 2.0} {
     continue
   }
-  set loads [lmap entry $pins {get_full_name [lindex $entry 0]}]
-  set box [[sta::sta_to_db_pin [lindex $pins 0 0]] getBBox]
-  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [get_pins $loads] \
-      -location $location -buffer_name leaf_delay_$leaf_step
-    set net [get_full_name [get_nets -of_objects [get_pins [lindex $loads 0]]]]
-    incr leaf_step
+  set pins [lmap entry $entries {get_full_name [lindex $entry 0]}]
+  dict set leaves [leaf_entry $net $pins] [dict create pins $pins each 20.0]
+}
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set latencies [pin_latencies]
+  set added 0
+  set worst 0.0
+  dict for {entry leaf} $leaves {
+    set now [mean [lmap pin [dict get $leaf pins] {dict get $latencies $pin}]]
+    if {[dict exists $leaf before]} {
+      set gain [expr {$now - [dict get $leaf before]}]
+      if {$gain > 1.0} {
+        dict set leaf each [expr {$gain / [dict get $leaf count]}]
+      }
+    }
+    set early [expr {$target - $now}]
+    set worst [expr {max($worst, $early)}]
+    set count [expr {int(round($early / [dict get $leaf each]))}]
+    dict set leaf before $now
+    dict set leaf count $count
+    dict set leaves $entry $leaf
+    if {$count < 1} {
+      continue
+    }
+    set location [pin_microns $entry]
+    for {set i 0} {$i < $count} {incr i} {
+      set net [get_full_name [get_nets -of_objects [get_pins $entry]]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [get_pins $entry] \
+        -location $location -buffer_name leaf_delay_$leaf_step
+      incr leaf_step
+      incr added
+    }
+  }
+  utl::report [format "leaf balancing round %d: %d leaves, earliest %.1f ps before the target, %d buffers added" \
+    $round [dict size $leaves] $worst $added]
+  if {!$added} {
+    break
   }
 }
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 estimate_parasitics -placement
 set target [top_mean]
-utl::report [format "leaf delay buffers: %d, top registers %.1f ps" $leaf_step $target]
+utl::report [format "leaf delay buffers: %d, leaf drivers: %d, top registers %.1f ps" $leaf_step $::leaf_driver_step $target]
 
 # each partition against the top, again once its buffers are legalized
 foreach pass {placed legalized} {
@@ -277,86 +355,9 @@ proc repair_timing_helper {args} {
   stock_repair_timing_helper {*}$args -max_buffer_percent 12
 }
 
-# In runs t8 and t9 the same 18 hold buffers found no place: the resizer had
-# put them over tile 2 (x 175 to 177 um, y 154 to 166 um), beside drivers on
-# nets that cross it, and the nearest row is further than the legalizer's
-# reach. Before legalization, every hold buffer over a partition or the PLL
-# is moved to the nearest point outside it. If legalization still fails,
-# the hold buffers that are still over a macro or a placement blockage are
-# removed (their paths stay among the listed hold misses) and it runs once
-# more; the database before that is kept as 4_1_cts_unplaced.odb.
-proc macro_boxes {} {
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set box [$blockage getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return $boxes
-}
-proc hold_buffers_over_macros {} {
-  set found {}
-  set boxes [macro_boxes]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match hold* [$inst getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1} {
-        lappend found [list $inst $area]
-        break
-      }
-    }
-  }
-  return $found
-}
-proc move_hold_buffers_off_macros {} {
-  set die [[ord::get_db_block] getDieArea]
-  set moved 0
-  foreach entry [hold_buffers_over_macros] {
-    lassign $entry inst area
-    lassign $area x1 y1 x2 y2
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    # nearest edge of the macro, and just past it
-    set options [list [list [expr {$x1 - $width}] $y [expr {$x - $x1 + $width}]] \
-                      [list $x2 $y [expr {$x2 - $x}]] \
-                      [list $x [expr {$y1 - $height}] [expr {$y - $y1 + $height}]] \
-                      [list $x $y2 [expr {$y2 - $y}]]]
-    set best [lindex [lsort -integer -index 2 $options] 0]
-    lassign $best new_x new_y
-    set new_x [expr {min(max($new_x, [$die xMin]), [$die xMax] - $width)}]
-    set new_y [expr {min(max($new_y, [$die yMin]), [$die yMax] - $height)}]
-    $inst setLocation $new_x $new_y
-    incr moved
-  }
-  return $moved
-}
-rename detailed_placement stock_detailed_placement
-proc detailed_placement {args} {
-  set moved [move_hold_buffers_off_macros]
-  if {$moved} {
-    utl::report "hold buffers moved off the macros before legalization: $moved"
-  }
-  if {![catch {stock_detailed_placement {*}$args} message]} {
-    return
-  }
-  write_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
-  set stranded [lmap entry [hold_buffers_over_macros] {[lindex $entry 0] getName}]
-  if {![llength $stranded]} {
-    error $message
-  }
-  utl::warn FLW 13 "legalization failed; removing [llength $stranded] hold buffers over macros: [lrange $stranded 0 19]"
-  remove_buffers {*}$stranded
-  stock_detailed_placement {*}$args
-}
+# Hold buffers over a partition or the PLL are moved off before each
+# legalization (cts_hold_legalize.tcl).
+set ::unplaced_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
+source flow/wge_top/cts_hold_legalize.tcl
 
 source flow/lib/cts_repair.tcl

@@ -12,4 +12,11 @@ foreach iterm [$pll getITerms] {
 # The global route stage's timing repair adds hold buffers too, and in run
 # t11 one of them (hold7570) stood over a partition and stopped the stage's
 # legalization (DPL-0036). The same moves as after the tree apply here.
-source flow/wge_top/route_legalize.tcl
+set ::unplaced_db $::env(RESULTS_DIR)/5_1_grt_unplaced.odb
+source flow/wge_top/cts_hold_legalize.tcl
+
+# hold margin
+# In run t11 this stage's repair left -0.4 ps at global route, and sign-off
+# read -14.3 ps at SS and -18.6 ps at FF on the routed layout, so the top
+# repairs hold here to 20 ps.
+set ::env(HOLD_SLACK_MARGIN) 20

@@ -196,25 +196,25 @@ MACRO npu_pll
     LAYER M4 ;
       RECT 0.000 0.264 40.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.264 40.000 30.000 ;
-      RECT 0.000 0.000 0.972 0.264 ;
-      RECT 1.044 0.000 1.740 0.264 ;
-      RECT 1.812 0.000 2.124 0.264 ;
-      RECT 2.196 0.000 2.508 0.264 ;
-      RECT 2.580 0.000 2.892 0.264 ;
-      RECT 2.964 0.000 3.276 0.264 ;
-      RECT 3.348 0.000 3.660 0.264 ;
-      RECT 3.732 0.000 4.044 0.264 ;
-      RECT 4.116 0.000 4.428 0.264 ;
-      RECT 4.500 0.000 4.812 0.264 ;
-      RECT 4.884 0.000 5.196 0.264 ;
-      RECT 5.268 0.000 5.580 0.264 ;
-      RECT 5.652 0.000 5.964 0.264 ;
-      RECT 6.036 0.000 6.348 0.264 ;
-      RECT 6.420 0.000 6.732 0.264 ;
-      RECT 6.804 0.000 7.116 0.264 ;
-      RECT 7.188 0.000 7.884 0.264 ;
-      RECT 7.956 0.000 40.000 0.264 ;
+      RECT 0.000 0.336 40.000 30.000 ;
+      RECT 0.000 0.000 0.948 0.336 ;
+      RECT 1.068 0.000 1.716 0.336 ;
+      RECT 1.836 0.000 2.100 0.336 ;
+      RECT 2.220 0.000 2.484 0.336 ;
+      RECT 2.604 0.000 2.868 0.336 ;
+      RECT 2.988 0.000 3.252 0.336 ;
+      RECT 3.372 0.000 3.636 0.336 ;
+      RECT 3.756 0.000 4.020 0.336 ;
+      RECT 4.140 0.000 4.404 0.336 ;
+      RECT 4.524 0.000 4.788 0.336 ;
+      RECT 4.908 0.000 5.172 0.336 ;
+      RECT 5.292 0.000 5.556 0.336 ;
+      RECT 5.676 0.000 5.940 0.336 ;
+      RECT 6.060 0.000 6.324 0.336 ;
+      RECT 6.444 0.000 6.708 0.336 ;
+      RECT 6.828 0.000 7.092 0.336 ;
+      RECT 7.212 0.000 7.860 0.336 ;
+      RECT 7.980 0.000 40.000 0.336 ;
     LAYER M6 ;
       RECT 0.000 0.264 40.000 30.000 ;
     LAYER M7 ;

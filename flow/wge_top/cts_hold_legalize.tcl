@@ -1,15 +1,17 @@
-# Hold buffers over the partitions, before legalization (sourced by
-# route_prepare.tcl for the global route stage's repair; the clock tree
-# stage has the same procedures in cts_finish.tcl).
+# Hold buffers over the partitions, before legalization. Sourced by
+# cts_finish.tcl (the clock tree stage's repair) and route_prepare.tcl (the
+# global route stage's repair), with ::unplaced_db naming the database that
+# is kept if legalization fails.
 #
 # In runs t8 and t9 the same 18 hold buffers found no place: the resizer had
 # put them over tile 2 (x 175 to 177 um, y 154 to 166 um), beside drivers on
 # nets that cross it, and the nearest row is further than the legalizer's
 # reach. Before legalization, every hold buffer over a partition or the PLL
-# is moved to the nearest point outside it. If legalization still fails,
-# the hold buffers that are still over a macro or a placement blockage are
-# removed (their paths stay among the listed hold misses) and it runs once
-# more; the database before that is kept as 5_1_grt_unplaced.odb.
+# is moved to the nearest point outside it that lies inside the die (a point
+# past the die's edge is not a choice, so a buffer is never clamped back
+# over the macro). If legalization still fails, the hold buffers that are
+# still over a macro or a placement blockage are removed (their paths stay
+# among the listed hold misses) and it runs once more.
 proc macro_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,24 +44,36 @@ proc hold_buffers_over_macros {} {
   }
   return $found
 }
+# {x y cost} of the four points just past the macro's edges that lie inside
+# the die, nearest first
+proc hold_buffer_options {inst area die} {
+  lassign $area x1 y1 x2 y2
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set options {}
+  foreach option [list [list [expr {$x1 - $width}] $y [expr {$x - $x1 + $width}]] \
+                       [list $x2 $y [expr {$x2 - $x}]] \
+                       [list $x [expr {$y1 - $height}] [expr {$y - $y1 + $height}]] \
+                       [list $x $y2 [expr {$y2 - $y}]]] {
+    lassign $option new_x new_y
+    if {$new_x >= [$die xMin] && $new_x + $width <= [$die xMax] &&
+        $new_y >= [$die yMin] && $new_y + $height <= [$die yMax]} {
+      lappend options $option
+    }
+  }
+  lsort -integer -index 2 $options
+}
 proc move_hold_buffers_off_macros {} {
   set die [[ord::get_db_block] getDieArea]
   set moved 0
   foreach entry [hold_buffers_over_macros] {
     lassign $entry inst area
-    lassign $area x1 y1 x2 y2
-    lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    # nearest edge of the macro, and just past it
-    set options [list [list [expr {$x1 - $width}] $y [expr {$x - $x1 + $width}]] \
-                      [list $x2 $y [expr {$x2 - $x}]] \
-                      [list $x [expr {$y1 - $height}] [expr {$y - $y1 + $height}]] \
-                      [list $x $y2 [expr {$y2 - $y}]]]
-    set best [lindex [lsort -integer -index 2 $options] 0]
-    lassign $best new_x new_y
-    set new_x [expr {min(max($new_x, [$die xMin]), [$die xMax] - $width)}]
-    set new_y [expr {min(max($new_y, [$die yMin]), [$die yMax] - $height)}]
+    set options [hold_buffer_options $inst $area $die]
+    if {![llength $options]} {
+      continue
+    }
+    lassign [lindex $options 0] new_x new_y
     $inst setLocation $new_x $new_y
     incr moved
   }
@@ -74,7 +88,7 @@ proc detailed_placement {args} {
   if {![catch {stock_detailed_placement {*}$args} message]} {
     return
   }
-  write_db $::env(RESULTS_DIR)/5_1_grt_unplaced.odb
+  write_db $::unplaced_db
   set stranded [lmap entry [hold_buffers_over_macros] {[lindex $entry 0] getName}]
   if {![llength $stranded]} {
     error $message
@@ -83,4 +97,3 @@ proc detailed_placement {args} {
   remove_buffers {*}$stranded
   stock_detailed_placement {*}$args
 }
-
