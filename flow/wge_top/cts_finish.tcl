@@ -198,7 +198,7 @@ proc pin_microns {pin} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 proc leaf_entry {net_name pins} {
-  set net [[ord::get_db_block] findNet $net_name]
+  set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
   set driver [net_driver_iterm $net]
   set loads 0
   foreach iterm [$net getITerms] {
