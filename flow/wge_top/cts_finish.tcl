@@ -193,12 +193,14 @@ delay_loads $root_name $top_loads $target top_mean
 # grow in rounds, each measured again, until every leaf lies within half a
 # buffer of the target.
 proc pin_microns {pin} {
-  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-proc leaf_entry {net_name pins} {
-  set net [[sta::sta_to_db_pin [get_pins [lindex $pins 0]]] getNet]
+# the pin ahead of which a leaf's delays go; pins are the timer's objects,
+# since names with brackets do not survive get_pins
+proc leaf_entry {pins} {
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   set driver [net_driver_iterm $net]
   set loads 0
   foreach iterm [$net getITerms] {
@@ -208,7 +210,7 @@ proc leaf_entry {net_name pins} {
   }
   if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == [llength $pins]} {
     set input [cell_input [$driver getInst]]
-    return [[$input getInst] getName]/[[$input getMTerm] getName]
+    return [sta::find_pin [[$driver getInst] getName]/[[$input getMTerm] getName]]
   }
   set xs {}
   set ys {}
@@ -219,9 +221,9 @@ proc leaf_entry {net_name pins} {
   }
   set name leaf_driver_$::leaf_driver_step
   incr ::leaf_driver_step
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net_name -load_pins [get_pins $pins] \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
     -location [list [mean $xs] [mean $ys]] -buffer_name $name
-  return $name/A
+  return [sta::find_pin $name/A]
 }
 proc pin_latencies {} {
   set found {}
@@ -240,15 +242,16 @@ dict for {net entries} [register_latencies core_clk] {
   if {$early < $::delay_per_buffer / 2.0} {
     continue
   }
-  set pins [lmap entry $entries {get_full_name [lindex $entry 0]}]
-  dict set leaves [leaf_entry $net $pins] [dict create pins $pins each 20.0]
+  set pins [lmap entry $entries {lindex $entry 0}]
+  set entry [leaf_entry $pins]
+  dict set leaves [get_full_name $entry] [dict create entry $entry pins [lmap pin $pins {get_full_name $pin}] each 20.0]
 }
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set latencies [pin_latencies]
   set added 0
   set worst 0.0
-  dict for {entry leaf} $leaves {
+  dict for {name leaf} $leaves {
     set now [mean [lmap pin [dict get $leaf pins] {dict get $latencies $pin}]]
     if {[dict exists $leaf before]} {
       set gain [expr {$now - [dict get $leaf before]}]
@@ -261,15 +264,14 @@ for {set round 0} {$round < 6} {incr round} {
     set count [expr {int(round($early / [dict get $leaf each]))}]
     dict set leaf before $now
     dict set leaf count $count
-    dict set leaves $entry $leaf
+    dict set leaves $name $leaf
     if {$count < 1} {
       continue
     }
+    set entry [dict get $leaf entry]
     set location [pin_microns $entry]
     for {set i 0} {$i < $count} {incr i} {
-      set net [get_full_name [get_nets -of_objects [get_pins $entry]]]
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins [get_pins $entry] \
-        -location $location -buffer_name leaf_delay_$leaf_step
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $entry -location $location -buffer_name leaf_delay_$leaf_step
       incr leaf_step
       incr added
     }

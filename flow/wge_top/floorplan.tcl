@@ -104,9 +104,9 @@ foreach row [$block getRows] {
 }
 
 # pll routing blockages
-# No engine net may cross the PLL or its halo below M8. Two openings are left:
-# a corridor from the PLL's signal pins straight south across the halo, and
-# the PLL's own M7 supply pins, which the M8 straps reach from above.
+# No engine net may cross the PLL or its halo below M8. The openings are the
+# signal pins' corridors straight south across the halo, and the PLL's own M7
+# supply pins, which the M8 straps reach from above.
 proc subtract_boxes {box holes} {
   lassign $box x1 y1 x2 y2
   set edges [list $x1 $x2]
@@ -157,11 +157,19 @@ proc pin_shapes {inst pattern} {
 
 set pll_inst [$block findInst $pll]
 set signal_pins [pin_shapes $pll_inst {^(REF_CLK|DIV.*|EN|RST|LOCK|CLK_OUT)$}]
-set corridor_x1 [tcl::mathfunc::min {*}[lmap shape $signal_pins {lindex $shape 1}]]
-set corridor_x2 [tcl::mathfunc::max {*}[lmap shape $signal_pins {lindex $shape 3}]]
-set corridor_y2 [tcl::mathfunc::max {*}[lmap shape $signal_pins {lindex $shape 4}]]
-set margin [expr {round(0.5 * $dbu)}]
-set corridor [list [expr {$corridor_x1 - $margin}] [lindex $to_dbu 1] [expr {$corridor_x2 + $margin}] $corridor_y2]
+# One opening for each signal pin, on M5 along the pin's own track, with the
+# 72 nm that M5 keeps from a wide shape on either side, so no other track
+# fits. In run t11 one opening over all the pins, on every layer, let four
+# DIV nets run along M4 inside the halo to their pins.
+set clearance [expr {round(0.072 * $dbu)}]
+set corridors {}
+foreach shape $signal_pins {
+  lassign $shape layer x1 y1 x2 y2
+  if {$layer ne "M5"} {
+    utl::error FLW 14 "PLL signal pin on $layer, where the halo has no opening"
+  }
+  lappend corridors [list [expr {$x1 - $clearance}] [lindex $to_dbu 1] [expr {$x2 + $clearance}] $y2]
+}
 
 set supply_holes {}
 foreach shape [pin_shapes $pll_inst {^(VDDA|VSS)$}] {
@@ -175,9 +183,11 @@ foreach shape [pin_shapes $pll_inst {^(VDDA|VSS)$}] {
 
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  set holes [list $corridor]
-  if {$layer_name eq "M7"} {
-    lappend holes {*}$supply_holes
+  set holes {}
+  if {$layer_name eq "M5"} {
+    set holes $corridors
+  } elseif {$layer_name eq "M7"} {
+    set holes $supply_holes
   }
   foreach piece [subtract_boxes $to_dbu $holes] {
     odb::dbObstruction_create $block $layer {*}$piece

@@ -197,24 +197,24 @@ MACRO npu_pll
       RECT 0.000 0.264 40.000 30.000 ;
     LAYER M5 ;
       RECT 0.000 0.336 40.000 30.000 ;
-      RECT 0.000 0.000 0.948 0.336 ;
-      RECT 1.068 0.000 1.716 0.336 ;
-      RECT 1.836 0.000 2.100 0.336 ;
-      RECT 2.220 0.000 2.484 0.336 ;
-      RECT 2.604 0.000 2.868 0.336 ;
-      RECT 2.988 0.000 3.252 0.336 ;
-      RECT 3.372 0.000 3.636 0.336 ;
-      RECT 3.756 0.000 4.020 0.336 ;
-      RECT 4.140 0.000 4.404 0.336 ;
-      RECT 4.524 0.000 4.788 0.336 ;
-      RECT 4.908 0.000 5.172 0.336 ;
-      RECT 5.292 0.000 5.556 0.336 ;
-      RECT 5.676 0.000 5.940 0.336 ;
-      RECT 6.060 0.000 6.324 0.336 ;
-      RECT 6.444 0.000 6.708 0.336 ;
-      RECT 6.828 0.000 7.092 0.336 ;
-      RECT 7.212 0.000 7.860 0.336 ;
-      RECT 7.980 0.000 40.000 0.336 ;
+      RECT 0.000 0.000 0.924 0.336 ;
+      RECT 1.092 0.000 1.692 0.336 ;
+      RECT 1.860 0.000 2.076 0.336 ;
+      RECT 2.244 0.000 2.460 0.336 ;
+      RECT 2.628 0.000 2.844 0.336 ;
+      RECT 3.012 0.000 3.228 0.336 ;
+      RECT 3.396 0.000 3.612 0.336 ;
+      RECT 3.780 0.000 3.996 0.336 ;
+      RECT 4.164 0.000 4.380 0.336 ;
+      RECT 4.548 0.000 4.764 0.336 ;
+      RECT 4.932 0.000 5.148 0.336 ;
+      RECT 5.316 0.000 5.532 0.336 ;
+      RECT 5.700 0.000 5.916 0.336 ;
+      RECT 6.084 0.000 6.300 0.336 ;
+      RECT 6.468 0.000 6.684 0.336 ;
+      RECT 6.852 0.000 7.068 0.336 ;
+      RECT 7.236 0.000 7.836 0.336 ;
+      RECT 8.004 0.000 40.000 0.336 ;
     LAYER M6 ;
       RECT 0.000 0.264 40.000 30.000 ;
     LAYER M7 ;
