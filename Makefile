@@ -90,7 +90,7 @@ picture-%: gds-%
 handoff = build/handoff
 handoff: abstract-wge_top
 	rm -rf $(handoff) && mkdir -p $(handoff)/wge_tile $(handoff)/wge_dequant $(handoff)/npu_pll
-	cp $(addprefix $(call results,wge_top)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc wge_top.lef wge_top_ss.lib wge_top_ff.lib) $(handoff)
+	cp $(addprefix $(call results,wge_top)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc wge_top.lef wge_top_ss.lib wge_top_tt.lib wge_top_ff.lib) $(handoff)
 	cp constraints/wge_top.func.sdc constraints/wge_top.shift.sdc $(handoff)
 	$(foreach level,$(PARTITIONS),cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) $(handoff)/$(level);)
 	cp ip/npu_pll/npu_pll.lef ip/npu_pll/npu_pll_ss.lib ip/npu_pll/npu_pll_tt.lib ip/npu_pll/npu_pll_ff.lib ip/npu_pll/npu_pll.v $(handoff)/npu_pll
@@ -110,11 +110,11 @@ power-sources: floorplan-wge_top
 	grep -v '^#' $(call results,wge_top)/power_sources.toml > build/power_sources.drawn
 	cmp build/power_sources.committed build/power_sources.drawn
 
-checks = scan-shift four-state flat-timing clock-latency pll-halo area-report vdda-drop
+checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop
 .PHONY: checks $(addprefix check-,$(checks))
 checks: $(addprefix check-,$(checks))
 
-check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-area-report check-vdda-drop: gds-wge_top
+check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-pll-halo-planted check-area-report check-vdda-drop: gds-wge_top
 
 check-scan-shift:
 	scripts/scan_shift.sh
@@ -130,6 +130,11 @@ check-clock-latency:
 
 check-pll-halo check-area-report check-vdda-drop: check-%:
 	openroad -no_init -threads 2 -exit scripts/$(subst -,_,$*).tcl
+
+# The halo check runs again on a copy with faults planted in the halo, and
+# passes only if it reports each of them.
+check-pll-halo-planted:
+	PLL_HALO_PLANT=1 openroad -no_init -threads 2 -exit scripts/pll_halo.tcl
 
 signoff: signoff-wge_top checks
 

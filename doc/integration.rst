@@ -29,11 +29,15 @@ views, which the team writes from the PLL's figures.
        and ``VDDA`` pins
    * - Liberty
      - timing model of ``wge_top`` for each corner (SS 0.63 V, TT 0.70 V, FF 0.77 V), each written in a
-       session with that corner alone
+       session with that corner alone. The core clock starts inside the engine at ``u_pll/CLK_OUT``, so
+       the model times the ring ports against ``ring_clk`` and gives the delay to ``clk_out``, but has
+       no arcs for the stream ports. Those are timed at the chip level from the netlist, SPEF and SDC,
+       or against the budgets below.
    * - netlist
      - final Verilog netlists of the top and the partitions
    * - SPEF
-     - extracted parasitics of every level, for each corner
+     - parasitics of every level from the flow's extraction, one set for every corner, since the kit
+       gives one set of extraction rules
    * - SDC
      - ``func`` and ``shift`` constraints of ``wge_top``
    * - partition abstracts
