@@ -15,3 +15,6 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x6
 # and pins, and the top routes east-west over the partition on M6 between
 # them, and north-south on M7.
 export MAX_ROUTING_LAYER = M5
+
+# finishing
+export PRE_FINAL_REPORT_TCL = flow/wge_dequant/finish_slew.tcl
