@@ -197,20 +197,23 @@ proc pin_microns {pin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
-# the pin ahead of which a leaf's delays go; pins are the timer's objects,
-# since names with brackets do not survive get_pins
-proc leaf_entry {pins} {
-  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  set driver [net_driver_iterm $net]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
+# the pin ahead of which a leaf's delays go; the timer's objects are used
+# throughout, since names with brackets do not survive get_pins and the
+# tree builder's buffer names contain a slash
+proc driver_input {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return [list $driver {}]
   }
-  if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]] && $loads == [llength $pins]} {
-    set input [cell_input [$driver getInst]]
-    return [sta::find_pin [[$driver getInst] getName]/[[$input getMTerm] getName]]
+  list $driver [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+}
+proc leaf_entry {pins} {
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+  lassign [driver_input [lindex $pins 0]] driver input
+  if {[llength $driver] == 1 && [llength $input] == 1 && [llength $loads] == [llength $pins]
+      && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    return $input
   }
   set xs {}
   set ys {}
@@ -219,11 +222,10 @@ proc leaf_entry {pins} {
     lappend xs $x
     lappend ys $y
   }
-  set name leaf_driver_$::leaf_driver_step
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $net -load_pins $pins \
+    -location [list [mean $xs] [mean $ys]] -buffer_name leaf_driver_$::leaf_driver_step
   incr ::leaf_driver_step
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-    -location [list [mean $xs] [mean $ys]] -buffer_name $name
-  return [sta::find_pin $name/A]
+  lindex [driver_input [lindex $pins 0]] 1
 }
 proc pin_latencies {} {
   set found {}
