@@ -60,3 +60,86 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement, so the scan outputs are tied low in the RTL"
+
+# clock domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_ring_registers.core_request", "u_ring_node.u_core_registers.acknowledge", "u_ring_node.u_ring_registers.engine_reset", "u_ring_node.u_ring_registers.clock_stop"]
+to = ["u_ring_node.u_core_registers.u_request_sync.meta", "u_ring_node.u_acknowledge_sync.meta", "u_clocking.u_core_reset.u_engine_reset_sync.meta", "u_clocking.u_lock_qualifier.u_stop_sync.meta"]
+reason = "Each is a level from a single register, taken through a two-flop synchronizer in the receiving domain. Request and acknowledge form a four-phase handshake, and the engine reset bit and clock_stop are register levels that a ring write sets and a later write or a reset clears."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_clocking.u_core_reset.u_reset_sync.meta", "u_clocking.u_core_reset.u_reset_sync.released", "u_clocking.u_ring_pll_reset_sync.meta", "u_clocking.u_ring_pll_reset_sync.released", "u_clocking.u_lock_qualifier.u_lock_sync.meta", "u_clocking.u_lock_qualifier.u_lock_sync.released"]
+reason = "rst_n is asynchronous. It reaches the core, PLL_CTRL and the lock qualifier through reset synchronizers on the core clock, the ring clock and the PLL output, each asserted at once and released after two edges."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_clocking.u_ring_reset_sync.meta", "u_clocking.u_ring_reset_sync.released"]
+reason = "ring_rst_n is asynchronous and reaches the ring logic through a reset synchronizer on the ring clock, asserted at once and released after two ring edges."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_registers.read_data"]
+to = ["u_ring_node.u_ring_registers.response_data"]
+reason = "Read data is loaded in the core access that raises the acknowledge and is held until the next access. The ring takes it only once the synchronized acknowledge is high."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_registers.core_request_data", "u_ring_node.u_ring_registers.core_request_write"]
+to = ["u_ring_node.u_core_registers.frame_error_q", "u_ring_node.u_core_registers.scratch"]
+reason = "Write data and direction are loaded a ring cycle before the request rises and are held until the request has fallen. The core uses them only in the access cycle, when the synchronized request is high and the acknowledge still low."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_ring_registers.core_request_address"]
+to = ["u_ring_node.u_core_registers.frame_error_q", "u_ring_node.u_core_registers.read_data", "u_ring_node.u_core_registers.scratch"]
+reason = "The address is loaded a ring cycle before the request rises and is held until the request has fallen. The core decodes it only in the access cycle, when the synchronized request is high and the acknowledge still low."
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.u_ring_registers.en_q"]
+to = ["u_pll.EN"]
+reason = "EN is written only while the PLL's RST pin is high, and RST falls a ring cycle after the write at the earliest, so the PLL never runs while EN moves."
+
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.u_ring_registers.pll_div"]
+to = ["u_pll.DIV"]
+reason = "DIV is written only while the PLL's RST pin is high, and RST falls a ring cycle after the write at the earliest, so the PLL never runs while DIV moves."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pll.LOCK", "u_clocking.u_lock_qualifier.qualified_q"]
+to = ["u_clocking.u_status_sync.meta"]
+gated_by = ["u_pll.LOCK"]
+reason = "LOCK and the lock qualifier reach PLL_STATUS through a two-flop synchronizer on the ring clock. The qualifier's bit is its flop ANDed with LOCK and the inverted RST pin, which act on it only as clears."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+to = ["u_clocking.u_lock_qualifier.u_lock_sync.meta", "u_clocking.u_lock_qualifier.u_lock_sync.released"]
+reason = "The RST pin and LOCK clear the lock qualifier asynchronously, and its reset synchronizer on the PLL output releases that clear after two edges."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q"]
+reason = "The lock count and the qualifier share the asynchronous clear of the lock synchronizer. When it is released they load 0 for two edges, because the synchronizer's output is still low, so a release near an edge cannot leave them in another state."
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+to = ["u_clocking.u_lock_gate.u_icg.ENA", "u_pll.RST"]
+reason = "These terms can only close the lock gate, because the qualifier flop is held clear while RST is high or LOCK is low and sets only through the lock synchronizer and count. RST rises only after the qualifier has been seen clear in the ring domain or rst_n has cleared it, and it falls a ring cycle after any change of DIV or EN."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocking.u_core_reset.reset_released", "u_clocking.u_lock_qualifier.qualified_q", "u_pll.LOCK"]
+to = ["u_clocking.u_core_ready_sync.meta"]
+gated_by = ["u_pll.LOCK"]
+reason = "Core readiness, the released core reset ANDed with the lock qualifier, reaches the ring's request sequencer through a two-flop synchronizer on the ring clock. A pulse from the AND can only start a core access that the sequencer ends with status 1 once the synchronized readiness is low."

@@ -109,15 +109,17 @@ module wge_clocking (
     .q   ({lock_ring, clock_on_ring})
   );
 
-  // The core can fall out of service with its clock stopped, so readiness reaches the ring as an
-  // asynchronous clear: it is asserted at once and released after two ring edges.
+  // core ready into the ring domain
+  // The ring's request sequencer reads readiness in several registers at once, so it takes a plain
+  // two-flop synchronizer. An asynchronous clear here reached those registers at any phase of
+  // ring_clk. A core access begun in the two ring cycles before the fall is ended by the
+  // sequencer's own check of core_ready_ring while it waits.
   assign core_ready = qualified & reset_released;
 
-  wge_reset_sync u_core_ready_sync (
-    .clk        (ring_clk_tree),
-    .rst_n      (core_ready),
-    .test_mode  (test_mode),
-    .sync_rst_n (core_ready_ring)
+  wge_sync u_core_ready_sync (
+    .clk (ring_clk_tree),
+    .d   (core_ready),
+    .q   (core_ready_ring)
   );
 
 endmodule
