@@ -157,11 +157,13 @@ proc pin_shapes {inst pattern} {
 
 set pll_inst [$block findInst $pll]
 set signal_pins [pin_shapes $pll_inst {^(REF_CLK|DIV.*|EN|RST|LOCK|CLK_OUT)$}]
-# One opening for each signal pin, on M5 along the pin's own track, with the
-# 72 nm that M5 keeps from a wide shape on either side, so no other track
-# fits. In run t11 one opening over all the pins, on every layer, let four
-# DIV nets run along M4 inside the halo to their pins.
-set clearance [expr {round(0.072 * $dbu)}]
+# One opening for each signal pin, on M5 along the pin's own track. M5 keeps
+# 72 nm from a wide shape, so with 96 nm either side of the pin no other
+# track fits. In run t11 one opening over all the pins, on every layer, let
+# four DIV nets run along M4 inside the halo to their pins. With 72 nm, the
+# global router found no M5 capacity in two of the openings (run t12, two
+# overflows beside the PLL).
+set clearance [expr {round(0.096 * $dbu)}]
 set corridors {}
 foreach shape $signal_pins {
   lassign $shape layer x1 y1 x2 y2
