@@ -157,21 +157,23 @@ proc pin_shapes {inst pattern} {
 
 set pll_inst [$block findInst $pll]
 set signal_pins [pin_shapes $pll_inst {^(REF_CLK|DIV.*|EN|RST|LOCK|CLK_OUT)$}]
-# One opening for each signal pin, on M5 along the pin's own track. M5 keeps
-# 72 nm from a wide shape, so with 96 nm either side of the pin no other
-# track fits. In run t11 one opening over all the pins, on every layer, let
-# four DIV nets run along M4 inside the halo to their pins. With 72 nm, the
-# global router found no M5 capacity in two of the openings (run t12, two
-# overflows beside the PLL).
-set clearance [expr {round(0.096 * $dbu)}]
-set corridors {}
+# The signal pins' opening is on M5 alone, over the pins and 0.5 um either
+# side, from the halo's outer edge to the pins. Every horizontal layer is
+# closed there, and M5 takes no wrong-way wires, so a net inside the halo can
+# only run straight up its pin's track. In run t11 the opening was on every
+# layer, and four DIV nets ran along M4 inside the halo. One opening for each
+# pin, 72 or 96 nm either side, left two of them without global-route
+# capacity on M5 (run t12, two overflows beside the PLL).
 foreach shape $signal_pins {
-  lassign $shape layer x1 y1 x2 y2
-  if {$layer ne "M5"} {
-    utl::error FLW 14 "PLL signal pin on $layer, where the halo has no opening"
+  if {[lindex $shape 0] ne "M5"} {
+    utl::error FLW 14 "PLL signal pin on [lindex $shape 0], where the halo has no opening"
   }
-  lappend corridors [list [expr {$x1 - $clearance}] [lindex $to_dbu 1] [expr {$x2 + $clearance}] $y2]
 }
+set corridor_x1 [tcl::mathfunc::min {*}[lmap shape $signal_pins {lindex $shape 1}]]
+set corridor_x2 [tcl::mathfunc::max {*}[lmap shape $signal_pins {lindex $shape 3}]]
+set corridor_y2 [tcl::mathfunc::max {*}[lmap shape $signal_pins {lindex $shape 4}]]
+set margin [expr {round(0.5 * $dbu)}]
+set corridors [list [list [expr {$corridor_x1 - $margin}] [lindex $to_dbu 1] [expr {$corridor_x2 + $margin}] $corridor_y2]]
 
 set supply_holes {}
 foreach shape [pin_shapes $pll_inst {^(VDDA|VSS)$}] {
