@@ -59,9 +59,12 @@ route-%: cts-%
 	$(call restart,$*,5,$(call route_inputs,$*))
 	$(call orfs,$*) route
 
+# ORFS merges the GDS again on every call (its klayout check is phony), which
+# would change a kept level's GDS under its sign-off report, so the finish
+# runs only when its results were removed.
 gds-%: route-%
 	$(call restart,$*,6,$(call finish_inputs,$*))
-	$(call orfs,$*) finish
+	@test -f $(call results,$*)/6_final.gds || $(call orfs,$*) finish
 
 # Partition abstracts come from the routed database, with its extracted
 # parasitics. Each corner's timing model is written in a session of its own.

@@ -1,54 +1,32 @@
 # slew repair on the routed layout
 # In run r3 sign-off's extraction read 324.2 ps on 18 loads of one placement
 # buffer's net (u_scales/place2276, a BUFx5 in LVT with 67 loads), over the
-# kit's 320 ps, where the flow's estimate had kept it under. Here the routed
-# layout is extracted, and the driver of every net with a load over 310 ps
-# at the slow corner takes the SLVT flavour of its cell, which has the same
+# kit's 320 ps, where the flow's estimate had kept it under. The driver of
+# every signal net with a load over 310 ps at the slow corner, by the routed
+# layout's extraction, takes the SLVT flavour of its cell, which has the same
 # footprint and pins, so no wire changes. Clock buffers keep theirs, since a
-# faster leaf would move its registers' hold.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/6_slew.spef
-read_spef $::env(OBJECTS_DIR)/6_slew.spef
-
-set slew_limit 310.0
-set drivers {}
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $slew_limit} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-    continue
-  }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_cells -of_objects $driver]
-  }
+# faster leaf would move its registers' hold. The extraction runs in a
+# session of its own (finish_slew_drivers.tcl): here it would drop the
+# routing's patches from the final database (15,055 M2 min-area markers at
+# sign-off when it did).
+set list $::env(OBJECTS_DIR)/6_slew_drivers.txt
+file delete $list
+exec $::env(OPENROAD_EXE) -no_init -threads 2 -exit flow/wge_dequant/finish_slew_drivers.tcl >@ stdout 2>@ stderr
+if {![file exists $list]} {
+  utl::error FLW 17 "slew: the driver search wrote no list"
 }
-
-proc worst_load_slew {drivers} {
-  set worst 0.0
-  dict for {name cell} $drivers {
-    foreach driver [get_pins -of_objects $cell -filter "direction==output"] {
-      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction==input"] {
-        set worst [expr {max($worst, [get_property $load slew_max])}]
-      }
-    }
-  }
-  return $worst
-}
-set before [worst_load_slew $drivers]
 
 set swapped 0
-dict for {name cell} $drivers {
-  set inst [sta::sta_to_db_inst $cell]
+set file [open $list]
+foreach line [split [string trim [read $file]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name slew
+  set inst [[ord::get_db_block] findInst $name]
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
-    utl::warn FLW 15 "slew: $name ($master) has no faster flavour"
+    utl::warn FLW 15 "slew: $name ($master, $slew ps) has no faster flavour"
     continue
   }
   set faster [[ord::get_db] findMaster ${base}SL]
@@ -57,9 +35,8 @@ dict for {name cell} $drivers {
     continue
   }
   $inst swapMaster $faster
-  utl::report "slew: $name $master -> ${base}SL"
+  utl::report "slew: $name $master -> ${base}SL ($slew ps)"
   incr swapped
 }
+close $file
 utl::report "slew: $swapped drivers swapped to SLVT"
-
-utl::report [format "slew: worst load of those nets %.1f ps before, %.1f ps after" $before [worst_load_slew $drivers]]
