@@ -17,12 +17,15 @@ flow_libraries() {
 ss_libraries=${FLAT_SS_CELL_LIBS:-$(flow_libraries WC_NLDM_LIB_FILES)}
 ff_libraries=${FLAT_FF_CELL_LIBS:-$(flow_libraries BC_NLDM_LIB_FILES)}
 
+# The top's constraints read SIGNOFF_CORNER for the neighbours' tree and set
+# their own corner from it, which without it became "slow" and left the
+# functional sessions' rows under another name.
 session() {
   case $2 in
     SS) libraries=$ss_libraries ;;
     FF) libraries=$ff_libraries ;;
   esac
-  FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_CELL_LIBS=$libraries CHECK_OUT=$check_out \
+  SIGNOFF_CORNER=$2 FLAT_MODE=$1 FLAT_CORNER=$2 FLAT_CELL_LIBS=$libraries CHECK_OUT=$check_out \
     timeout "${FLAT_TIMEOUT:-3600}" sta -no_init -no_splash -exit -threads 1 scripts/clock_latency.tcl \
     > "$out/$1.$2.log" 2>&1
   echo $? > "$out/$1.$2.status"
