@@ -245,3 +245,47 @@ and DRC counts are not available before routing ("-").
      - 32,964
      - 5,504
      - `top routing layers <top_layers.rst>`_
+   * - t12
+     - wge_top
+     - GDS (on r3's partitions), sign-off without DRC
+     - +19.4
+     - 0
+     - -165.0
+     - 0
+     - 1
+     - 35,158
+     - 5,678
+     - `top, third pass <top_third_pass.rst>`_
+   * - c1
+     - wge_tile
+     - GDS, sign-off (PASS), from a fresh clone
+     - +98.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,646
+     - 3,513
+     - `top, third pass <top_third_pass.rst>`_
+   * - c1
+     - wge_dequant
+     - GDS, sign-off (PASS), from a fresh clone
+     - +63.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 34,481
+     - 4,923
+     - `top, third pass <top_third_pass.rst>`_
+   * - c1
+     - wge_top
+     - GDS, sign-off (fails), handoff, from a fresh clone
+     - +19.4
+     - 0
+     - -165.0
+     - 0
+     - 1
+     - 35,158
+     - 5,678
+     - `top, third pass <top_third_pass.rst>`_

@@ -17,66 +17,76 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 Status
 ------
 
-The design is not signed off. Every level is routed to GDS in this pass. Both
-partitions are through a full `signoff run`: the tile passes (`SIGNOFF PASS`); the dequantizer
-passes every check but one net's slew (18 pins at 324.2 ps against 320 ps, listed: `SIGNOFF OPEN`). The top
-(run t11) is placed, has its clock tree, is routed with no global-route overflow and 34 detailed-route
-markers (all between the PLL's signal pins and the PLL view's own M5 obstruction), and has a GDS with
-the partitions merged; its `signoff run` fails on crossings, routing, LVS (the short below), slack, clocks,
-electrical, power, IR and levels, and passes 20 checks, DRC among them (157 of 782 windows drawn). In that run power and IR
-could not read the tile's report, which a tile run was writing at the time; they were run again alone
-(`--only power,ir,levels`, no sign-off): 127.3 mW, and the IR figure below. Scan shift through all 16
-chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%.
-Missed at the top: clock insertion (672 ps against 595) and skew (218 ps against 100), the rst_n bound
-toward the ring domain (recovery -45.9 ps at sign-off), hold (-14.3 ps at SS, -18.6 ps at FF, mostly
-scan inputs between chain neighbours in different clock groups), the clock slew of one distributor
-leaf (351.6 ps against 320), 277 synchronizer crossings with no `[[crossing]]` entry, and a rail that
-crossed tiles 0 and 2 and shorted VDD to VSS through them (the flow now cuts it; not yet rerun).
-The partitions now route their signals on M1 to M5 and keep M6 for their supply straps, so that the
-top routes east-west over them on M6 as well as north-south on M7: with only vertical M7 over the
-partitions the top's global routing did not converge (run t4), and with M6 open it routed without
-overflow (runs g1, t11). The RTL is frozen at commit 6be7933 for this pass (see below); since then
-only simulation-only assertion code in the tile changed. Open items are listed in
-[signoff/pending](signoff/pending), and the runs in [runs/](runs/README.rst).
+The design is not signed off. Run c1 is `make signoff` from a fresh clone, which rebuilt every level
+to GDS and ran `signoff run` and the project's checks; the figures below are that run's. Both
+partitions pass their full sign-off (`SIGNOFF PASS`): the dequantizer's one open item of the last
+pass, a net at 324.2 ps against the 320 ps slew limit, is closed by a slew repair at finishing that
+gives the net's driver its SLVT flavour on the routed layout (310.3 ps). The top is routed with no
+global-route overflow and one detailed-route marker, passes DRC, and its `signoff run` fails. Every
+failing item stands in [signoff/pending](signoff/pending) with its figure.
+
+Missed at the top, from the full sign-off of c1:
+
+| Class | Miss | Cause |
+|---|---|---|
+| LVS, routing shorts, IR | VDD to VSS through tiles 0 and 2; IR 2.34% and 5.45% read on that layout | the top's follow-pin rails at y 185.49 and 185.76 um are cut flush at the tiles' edges and touch the tiles' own rails |
+| slack | hold -7.8 ps (FF, 15 endpoints) in func mode, -165.0 ps (SS) on one chain hop in shift mode; removal -33.8 ps (TT) from rst_n to the lock qualifier | hold repair stopped at its buffer limits; the lock qualifier's clock arrives 150 ps after the mean |
+| clocks | clock slew over 60 ps at TT on 168 of 8,573 pins (1,021 in t11); port skew 150.6 ps on the lock qualifier | leaf nets; the qualifier's 25-buffer delay chain is longer after routing than estimated |
+| electrical | 8 signal pins over 320 ps at SS (worst 409.2 ps) | nets left when the global-route repair reached its limit |
+| crossings | core readiness can glitch ahead of its synchronizer | an AND of two core registers drives it (the RTL needs a register there) |
+| sdc | the rst_n bound toward ring_clk is 1.748 ns against 1.176 | rst_n's input delay carries the mean clock arrival through its reference pin |
+| routing | 1 M5 spacing marker beside the PLL halo | not cleared by detailed routing |
+| levels | the tile's report predates the last RTL change at the top | the tile's files did not change; its sign-off is to be run again |
+| record | the recorded figures in `runs/signoff.csv` are t11's | a full run with `--record` has not been made on c1 |
+
+Setup is met at every corner in both modes at the top (+19.4 ps at SS). Scan shift through all 16
+chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%, and
+the revised PLL halo check finds no cell and no engine net in the halo. The RTL is frozen at commit
+3d20e6a (see below). The runs are in [runs/](runs/README.rst).
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps (signoff); top met in func mode at SS, TT and FF (signoff's slack check fails on hold, on rst_n's recovery and removal, and on shift-mode port paths), -49.3 ps flat across the levels | r3, t11 |
-| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -14.3 ps (SS), -18.6 ps (FF) at signoff, -20.9 ps flat (FF) | r3, t11 |
-| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 672 ps at SS (miss), test_clk 629 ps on the sinks the timer clocks (miss) | r3, t11 |
-| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 218 ps at SS, 166 ps at FF (miss) | r3, t11 |
-| clk_out delay from the PLL output (hand-off figure) | stated | 174.8 ps at SS, 90.6 ps at FF (flat) | t11 |
-| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.34% (VDD) and 5.44% (VSS), read on the layout with the rail short, so not a reading of the grid | r3, t11 |
-| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) on the routed top | t11 |
-| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell; only the PLL's own 17 nets in the keep-out, in the pin corridor (the project's check fails them, listed for review) | t11 |
-| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | r3, t11 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps; top +19.4 ps (sign-off, both modes, every corner); -23.7 ps flat across the levels (scan_in[7] into tile 2) | c1 |
+| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -7.8 ps (FF, func) and -165.0 ps (SS, shift, one chain hop) at sign-off; -33.6 ps flat (FF, func) | c1 |
+| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 481 to 723 ps at SS, mean 574 (miss); test_clk 768 ps on the sinks that the timer clocks (miss) | c1 |
+| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 241.6 ps at SS, 121.2 ps at FF (miss) | c1 |
+| clk_out delay from the PLL output (hand-off figure) | stated | 173.1 ps at SS, 90.0 ps at FF (flat) | c1 |
+| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.34% (VDD) and 5.45% (VSS), read on the layout with the rail short, so not a reading of the grid | c1 |
+| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) by the project's check, 0.64% by sign-off | c1 |
+| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | c1 |
+| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | c1 |
 | Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
-| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | r3 |
-| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | r3 |
-| Top logic size, estimate | about 11,000 cells | 23,048 at synthesis (over); 32,964 after routing with clock, repair and hold buffers | t11 |
-| Channels between partitions | at most 12 um | 11.864 and 11.880 um | t11 |
-| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | t11 |
-| Coverage | 90% of lines and branches | 99.63% and 98.14% | bench |
-| Mutants | 26 of 30, 14 of 20 in control | the mutants check passes at every level | bench |
+| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | c1 |
+| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | c1 |
+| Top logic size, estimate | about 11,000 cells | 23,194 at synthesis (over); 35,158 after routing with clock, repair and hold buffers | c1 |
+| Channels between partitions | at most 12 um | 11.864 and 11.880 um | c1 |
+| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | c1 |
+| Power | reported | 127.6 mW at SS on the workload run (top with partitions) | c1 |
+| Coverage | 90% of lines and branches | 99.63% and 98.62% | c1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the top; the check passes at every level | c1 |
 
-Figures of r3 come from `signoff run` on the partitions' layouts built at commit fc02add (RTL of
-6be7933; the tile's assertion code changed at 4653bc0 without changing its netlist); figures of t11
-from `signoff run` on the top's layout built at commit c85c3d7 (synthesis to the clock tree at ae2074f)
-and from the project's checks (`scripts/`) on the final netlists and extraction of all levels. Every
-figure that rests on the SRAMs' typical-only views is an estimate.
+Run c1 is `make signoff` in a fresh clone, brought forward while it ran: the tile was built at
+commit 9891f7c (its files have not changed since), the dequantizer at 9b129c1 and the top at 7502995,
+and sign-off and the project's checks ran at c19f25c and bec4472. The top's sign-off was run by hand
+after make had skipped it (see the pending row `make_signoff`). Every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
 ![Routed top](doc/figures/wge_top_routed.png)
 
 *Routed top (cells and fill; tiles in two rows with the spine between them, the dequantizer in the
-east column, the PLL in the north-east corner), run t11 at commit c85c3d7.*
+east column, the PLL in the north-east corner), run c1, top at commit 7502995.*
 
 ### RTL freeze
 
-The RTL is frozen for this pass at commit 6be7933. The last changes each came from a failing run: the
+The RTL is frozen at commit 3d20e6a. The last changes each came from a failing run or a finding: the
 next-scale multiplier by a constant (slew limit after placement), the lane FIFOs sized from the drain
 window, the gradient stream's controls gated while the PLL is unlocked (four-state simulation), the
-Icarus-readable indexing in three top units, and the lock qualifier's output gated by the PLL's
-clear (gate-level simulation). Areas from which the outline is fixed:
+Icarus-readable indexing in three top units, the lock qualifier's output gated by the PLL's
+clear (gate-level simulation), and, at 3d20e6a, core readiness taken into the ring domain by a plain
+two-flop synchronizer, as the specification's crossing table gives it (the reset synchronizer used
+before was cleared asynchronously and read as data by several registers of the ring's request
+sequencer, found while writing the top's crossing entries). Areas from which the outline is fixed,
+from the first pass at 6be7933 (the change at 3d20e6a swaps two flops for two others):
 
 | Level | Cells at synthesis | Placed cells | Cell area | Die | Utilization |
 |---|---|---|---|---|---|
@@ -115,7 +125,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
 `build/` is a work folder and is never committed. A stage's results are kept when the content of its
-inputs is unchanged. `make signoff` has not yet been run from a clean checkout.
+inputs is unchanged. `make signoff` was run from a fresh clone in run c1 (see the pending row `make_signoff`).
 
 Layout of the repository
 ------------------------
