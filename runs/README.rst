@@ -280,7 +280,7 @@ and DRC counts are not available before routing ("-").
      - `top, third pass <top_third_pass.rst>`_
    * - c1
      - wge_top
-     - GDS, sign-off (fails), handoff, from a fresh clone
+     - GDS, sign-off (open), handoff, from a fresh clone
      - +19.4
      - 0
      - -165.0

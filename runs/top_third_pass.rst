@@ -91,13 +91,16 @@ Results (c1)
 ------------
 
 The clean run's top came out as t12's (the same hold buffers, overflow and
-marker), since the flow repeats at a fixed thread count. Sign-off of the top,
-from ``build/signoff/wge_top/report.json``:
+marker), since the flow repeats at a fixed thread count. The first sign-off
+of the top also failed levels, because the tile's report predated the RTL
+change at 3d20e6a, and record. After the tile's sign-off was run again (PASS)
+the top's full run with ``--record`` ended open, every failing item on the
+pending list:
 
 .. code-block:: text
 
-   SIGNOFF FAIL wge_top (not signed off): 20 passed; failed: crossings, routing,
-   ir, lvs, slack, clocks, electrical, sdc, levels, record
+   SIGNOFF OPEN wge_top (not signed off): 21 passed; open: crossings, routing,
+   ir, lvs, slack, clocks, electrical, sdc
    pass setup/func/SS 0.019427 ns (at least 0), grad_tready to u_stats/u_output/main_q[55]$_DFFE_PP_/D
    fail hold/func/FF -0.007784 ns (at least 0), ...; 15 of 18050 endpoints miss
    fail hold/shift/SS -0.16504 ns (at least 0), u_clocking/u_status_sync/q[1]$_DFF_P_/QN to

@@ -22,8 +22,9 @@ to GDS and ran `signoff run` and the project's checks; the figures below are tha
 partitions pass their full sign-off (`SIGNOFF PASS`): the dequantizer's one open item of the last
 pass, a net at 324.2 ps against the 320 ps slew limit, is closed by a slew repair at finishing that
 gives the net's driver its SLVT flavour on the routed layout (310.3 ps). The top is routed with no
-global-route overflow and one detailed-route marker, passes DRC, and its `signoff run` fails. Every
-failing item stands in [signoff/pending](signoff/pending) with its figure.
+global-route overflow and one detailed-route marker, passes DRC, and its full `signoff run` ends
+`SIGNOFF OPEN`: 21 checks pass, and every item that fails stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
 Missed at the top, from the full sign-off of c1:
 
@@ -36,8 +37,6 @@ Missed at the top, from the full sign-off of c1:
 | crossings | core readiness can glitch ahead of its synchronizer | an AND of two core registers drives it (the RTL needs a register there) |
 | sdc | the rst_n bound toward ring_clk is 1.748 ns against 1.176 | rst_n's input delay carries the mean clock arrival through its reference pin |
 | routing | 1 M5 spacing marker beside the PLL halo | not cleared by detailed routing |
-| levels | the tile's report predates the last RTL change at the top | the tile's files did not change; its sign-off is to be run again |
-| record | the recorded figures in `runs/signoff.csv` are t11's | a full run with `--record` has not been made on c1 |
 
 Setup is met at every corner in both modes at the top (+19.4 ps at SS). Scan shift through all 16
 chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%, and
@@ -68,7 +67,10 @@ the revised PLL halo check finds no cell and no engine net in the halo. The RTL 
 Run c1 is `make signoff` in a fresh clone, brought forward while it ran: the tile was built at
 commit 9891f7c (its files have not changed since), the dequantizer at 9b129c1 and the top at 7502995,
 and sign-off and the project's checks ran at c19f25c and bec4472. The top's sign-off was run by hand
-after make had skipped it (see the pending row `make_signoff`). Every figure that rests on the SRAMs'
+after make had skipped it (see the pending row `make_signoff`), and once more with `--record` at
+d7a2596 after the tile's sign-off had been run again on the same layout (its first report predated
+the RTL change at 3d20e6a); the top's figures here are from that last run, whose figures are in
+`runs/signoff.csv`. Every figure that rests on the SRAMs'
 typical-only views is an estimate.
 
 ![Routed top](doc/figures/wge_top_routed.png)
