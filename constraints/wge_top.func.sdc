@@ -74,7 +74,6 @@ proc neighbour_offset_at {corner engine_arrival} {
 if {![catch {mean_clock_arrival core_clk} engine_arrival]} {
   set corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : "slow"}]
   set offsets [list [neighbour_offset_at $corner $engine_arrival]]
-  set core_arrival $engine_arrival
 } else {
   set offsets {}
   set arrivals {}
@@ -85,7 +84,6 @@ if {![catch {mean_clock_arrival core_clk} engine_arrival]} {
     lappend arrivals [mean_clock_arrival core_clk $scene]
     lappend offsets [neighbour_offset_at $name [lindex $arrivals end]]
   }
-  set core_arrival [tcl::mathfunc::min {*}$arrivals]
 }
 set neighbour_offset [expr {max(0.0, [tcl::mathfunc::max {*}$offsets])}]
 
@@ -106,8 +104,16 @@ set_input_delay {*}$core_reference -max [expr {590 + $neighbour_offset}] [get_po
 set_input_delay {*}$core_reference -min 0 [get_ports grad_tready]
 
 # reset
-set_input_delay {*}$core_reference -max 588 [get_ports rst_n]
-set_input_delay {*}$core_reference -min 0 [get_ports rst_n]
+# rst_n is asynchronous (specification, section Crossings): it clears the reset synchronizers on the core
+# clock, the ring clock and the PLL output, and the lock qualifier's flops, whose release the lock
+# synchronizer holds off for two edges. So, like a crossing, it is bounded by one core period ignoring clock
+# latency and takes no removal check. Its external delay counts from the PLL output's edge, not from the
+# registers' mean arrival: a reference pin's arrival stays in a path that -ignore_clock_latency bounds, and in
+# run c1 it made the bound toward ring_clk 1.748 ns.
+set_input_delay -clock core_clk -max 588 [get_ports rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # test ports, idle in this mode
 set test_inputs [get_ports {test_clk test_mode scan_en scan_in[*]}]
@@ -133,14 +139,6 @@ set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# rst_n into the ring domain
-# rst_n also clears the reset synchronizer of the PLL controls, in the ring domain, a crossing from core_clk to
-# ring_clk like those above. Its external delay counts from the core registers' mean clock arrival (the
-# reference pin), which -ignore_clock_latency leaves in the path, so the bound is one core period from that
-# arrival: with the port's 588 ps, the wire inside the engine is held within 588 ps. In run t11 the bound
-# above, with the arrival counted in, missed by 46 ps on a 42 ps wire.
-set_max_delay -ignore_clock_latency [expr {1176 + $core_arrival}] -from [get_ports rst_n] -to [get_clocks ring_clk]
 
 # pll lock
 # LOCK leaves the PLL's lock detector on a REF_CLK edge, and ref_clk clocks nothing else. LOCK reaches the

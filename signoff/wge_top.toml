@@ -128,8 +128,8 @@ reason = "The RST pin and LOCK clear the lock qualifier asynchronously, and its 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
-to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q"]
-reason = "The lock count and the qualifier share the asynchronous clear of the lock synchronizer. When it is released they load 0 for two edges, because the synchronizer's output is still low, so a release near an edge cannot leave them in another state."
+to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q", "u_clocking.u_lock_qualifier.core_ready_q"]
+reason = "The lock count, the qualifier and core readiness share the asynchronous clear of the lock synchronizer. When it is released they load 0 for two edges, because the synchronizer's output is still low and readiness follows the qualifier flop, so a release near an edge cannot leave them in another state."
 
 [[crossing]]
 scheme = "other"
@@ -139,7 +139,6 @@ reason = "These terms can only close the lock gate, because the qualifier flop i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_core_reset.reset_released", "u_clocking.u_lock_qualifier.qualified_q", "u_pll.LOCK"]
+from = ["u_clocking.u_lock_qualifier.core_ready_q"]
 to = ["u_clocking.u_core_ready_sync.meta"]
-gated_by = ["u_pll.LOCK"]
-reason = "Core readiness, the released core reset ANDed with the lock qualifier, reaches the ring's request sequencer through a two-flop synchronizer on the ring clock. A pulse from the AND can only start a core access that the sequencer ends with status 1 once the synchronized readiness is low."
+reason = "Core readiness is one register of the lock qualifier, the released core reset ANDed with the qualifier flop on the PLL output, and reaches the ring's request sequencer through a two-flop synchronizer on the ring clock."

@@ -65,7 +65,10 @@ export POST_CTS_TCL = flow/wge_top/cts_finish.tcl
 # The tree builder's balancing of macros against registers stops on a clock
 # defined on an instance pin (the PLL output), so it is left out, and the
 # partitions are balanced against the top's registers after the tree.
-# Clusters of up to 30 sinks within 100 um take a level off the top's tree.
+# Clusters of up to 30 sinks take a level off the top's tree. Within 100 um
+# (run c1), one leaf's 30 registers spread over 116 by 35 um, and its
+# driver's far pins read 143 ps of slew at TT against 60 ps; 168 pins were
+# over. Clusters are held within 60 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
-                  -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}

@@ -8,66 +8,133 @@ set block [ord::get_db_block]
 foreach blockage $::partition_blockages {
   odb::dbObstruction_destroy $blockage
 }
-# Rails: the follow-pin rail on the row edge at y 185.49 um, where the rows
-# under the PLL's keep-out are cut, ran across the whole die, through tiles 0
-# and 2 (run t11: VDD to VSS through them, and 4 shorts to their M2
-# obstruction at sign-off). Every M1 or M2 rail piece over a partition is
-# cut out here.
+# Rails: the follow-pin rails on the row edges at y 185.49 and 185.76 um,
+# where the rows under the PLL's keep-out are cut, ran across the whole die,
+# through tiles 0 and 2, and so did the M1 to M2 via bar along each of them
+# (run t11: VDD to VSS through the tiles and 4 shorts to their M2
+# obstruction). Run c1 cut the M1 and M2 pieces flush at the tiles' edges
+# but left the via bar whole, and LVS still found VDD shorted to VSS. Every
+# M1 or M2 rail piece over a partition is cut here, back to the first site
+# edge at least one M1 spacing (18 nm) from the partition, where the channel's
+# cells begin too, and each via bar along a cut rail is drawn again for each
+# piece, with as many cuts as fit in it.
+set dbu [$block getDbUnitsPerMicron]
+set site [expr {round($::site_width * $dbu)}]
+set core_x [[$block getCoreArea] xMin]
+set spacing 18
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in {wge_tile wge_dequant}} {
     set box [$inst getBBox]
-    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set x1 [expr {$core_x + (([$box xMin] - $spacing - $core_x) / $site) * $site}]
+    set x2 [expr {$core_x + (([$box xMax] + $spacing - $core_x + $site - 1) / $site) * $site}]
+    lappend partition_boxes [list $x1 [$box yMin] $x2 [$box yMax]]
   }
 }
+proc rail_pieces {box partition_boxes} {
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  set hit 0
+  foreach area $partition_boxes {
+    lassign $area x1 y1 x2 y2
+    if {[$box yMin] >= $y2 || [$box yMax] <= $y1} {
+      continue
+    }
+    set kept {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$b <= $x1 || $a >= $x2} {
+        lappend kept $piece
+        continue
+      }
+      set hit 1
+      if {$a < $x1} {
+        lappend kept [list $a $x1]
+      }
+      if {$b > $x2} {
+        lappend kept [list $x2 $b]
+      }
+    }
+    set pieces $kept
+  }
+  list $hit $pieces
+}
+proc box_via {box} {
+  if {![$box isVia]} {
+    return NULL
+  }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
 set rails_cut 0
+set bars_cut 0
+set bar_step 0
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ni {M1 M2}} {
-        continue
-      }
-      set pieces [list [list [$box xMin] [$box xMax]]]
-      set hit 0
-      foreach area $partition_boxes {
-        lassign $area x1 y1 x2 y2
-        if {[$box yMin] >= $y2 || [$box yMax] <= $y1} {
+      set via [box_via $box]
+      if {$via ne "NULL"} {
+        if {[[$via getBottomLayer] getName] ne "M1"} {
           continue
         }
-        set kept {}
-        foreach piece $pieces {
-          lassign $piece a b
-          if {$b <= $x1 || $a >= $x2} {
-            lappend kept $piece
-            continue
-          }
-          set hit 1
-          if {$a < $x1} {
-            lappend kept [list $a $x1]
-          }
-          if {$b > $x2} {
-            lappend kept [list $x2 $b]
-          }
-        }
-        set pieces $kept
+      } elseif {[[$box getTechLayer] getName] ni {M1 M2}} {
+        continue
       }
+      lassign [rail_pieces $box $partition_boxes] hit pieces
       if {!$hit} {
         continue
       }
-      set layer [$box getTechLayer]
       set shape [$box getWireShapeType]
       set y1 [$box yMin]
       set y2 [$box yMax]
+      if {$via eq "NULL"} {
+        set layer [$box getTechLayer]
+        odb::dbSBox_destroy $box
+        foreach piece $pieces {
+          lassign $piece a b
+          odb::dbSBox_create $wire $layer $a $y1 $b $y2 $shape
+        }
+        incr rails_cut
+        continue
+      }
+      # a via bar: one row of cuts whose pitch and enclosures its
+      # parameters give
+      if {![$via hasParams]} {
+        utl::error FLW 19 "the via bar [$via getName] along a rail over a partition has no parameters"
+      }
+      set params [$via getViaParams]
+      if {[$params getNumCutRows] != 1} {
+        utl::error FLW 20 "the via bar [$via getName] has [$params getNumCutRows] rows of cuts"
+      }
+      set pitch [expr {[$params getXCutSize] + [$params getXCutSpacing]}]
+      set enclosure [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+      set y [expr {($y1 + $y2) / 2}]
       odb::dbSBox_destroy $box
       foreach piece $pieces {
         lassign $piece a b
-        odb::dbSBox_create $wire $layer $a $y1 $b $y2 $shape
+        set cuts [expr {($b - $a - 2 * $enclosure + [$params getXCutSpacing]) / $pitch}]
+        if {$cuts < 1} {
+          continue
+        }
+        set width [expr {$cuts * $pitch - [$params getXCutSpacing] + 2 * $enclosure}]
+        set name "[$via getName]_piece$bar_step"
+        incr bar_step
+        set piece_via [odb::dbVia_create $block $name]
+        $params setNumCutCols $cuts
+        $piece_via setViaParams $params
+        set x [expr {$a + ($b - $a) / 2}]
+        set new [odb::dbSBox_create $wire $piece_via $x $y $shape]
+        if {[$new xMin] < $a || [$new xMax] > $b} {
+          utl::error FLW 21 "a via bar piece at [$new xMin] to [$new xMax] leaves its rail piece $a to $b"
+        }
       }
-      incr rails_cut
+      incr bars_cut
     }
   }
 }
-utl::report "rail pieces cut at the partitions: $rails_cut"
+utl::report "rail pieces cut at the partitions: $rails_cut, via bars drawn again in pieces: $bars_cut"
 
 proc boxes_overlap {a b} {
   expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}

@@ -18,3 +18,16 @@ set ::bump_pad 16.0
 
 # the top's own scan chains, as scan in and scan out port pairs
 set ::scan_chains {{scan_in[14] scan_out[14]} {scan_in[15] scan_out[15]}}
+
+# clock wire estimate
+# The tree's delays are set before routing from estimated wires, and the top's
+# clock nets are long. With the M5 figures (flow/lib/session.tcl) the estimate
+# of run c1's routed database put the top's 8,302 register clock pins 81.1 ps
+# later on average than its extracted parasitics at SS (standard deviation
+# 19.5 ps), while the chains of delay buffers, whose delay is the cells', came
+# out alike. The tree stage balanced those chains against the inflated mean,
+# and the lock qualifier's arrived 150 ps after the routed mean (port skew and
+# rst_n removal misses). 0.0097 ohm/um and 0.12 fF/um, M5 at twice its width,
+# put the same pins 6.6 ps early on average (standard deviation 12.9 ps).
+# Signal wires keep the platform's figures.
+set_wire_rc -clock -resistance 0.0097 -capacitance 0.12

@@ -41,13 +41,15 @@ module wge_clocking (
   );
 
   wge_lock_qualifier u_lock_qualifier (
-    .clk        (core_root_clk),
-    .rst_n      (rst_n),
-    .test_mode  (test_mode),
-    .pll_rst    (pll_rst),
-    .pll_lock   (pll_lock),
-    .clock_stop (clock_stop),
-    .qualified  (qualified)
+    .clk           (core_root_clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .pll_rst       (pll_rst),
+    .pll_lock      (pll_lock),
+    .clock_stop    (clock_stop),
+    .core_released (reset_released),
+    .qualified     (qualified),
+    .core_ready    (core_ready)
   );
 
   // SE is test_mode rather than scan_en, so scan capture still gets its pulse
@@ -112,9 +114,9 @@ module wge_clocking (
   // core ready into the ring domain
   // The ring's request sequencer reads readiness in several registers at once, so it takes a plain
   // two-flop synchronizer. An asynchronous clear here reached those registers at any phase of
-  // ring_clk. A core access begun in the two ring cycles before the fall is ended by the
+  // ring_clk. Readiness comes from one register of the lock qualifier, the released core reset ANDed
+  // with the qualifier flop. A core access begun in the ring cycles before the fall is ended by the
   // sequencer's own check of core_ready_ring while it waits.
-  assign core_ready = qualified & reset_released;
 
   wge_sync u_core_ready_sync (
     .clk (ring_clk_tree),

@@ -5,7 +5,9 @@ module wge_lock_qualifier (
   input  logic pll_rst,
   input  logic pll_lock,
   input  logic clock_stop,
-  output logic qualified
+  input  logic core_released,
+  output logic qualified,
+  output logic core_ready
 );
 
   logic clear_n;
@@ -14,6 +16,7 @@ module wge_lock_qualifier (
   logic [5:0] lock_count;
   logic qualified_q;
   logic lock_valid;
+  logic core_ready_q;
 
   // Every flop here is cleared asynchronously, because the clock that it runs on is the one that
   // stops or is unlocked in these cases. Release is safe: lock_synced holds the rest at 0 for two edges.
@@ -60,5 +63,18 @@ module wge_lock_qualifier (
   // synchronizer only through the registers.
   assign lock_valid = ~pll_rst & pll_lock;
   assign qualified = qualified_q & lock_valid;
+
+  // Core readiness leaves a single register for the ring's synchronizer, so that a change of the
+  // qualifier and of the released core reset in one cycle cannot glitch across the crossing. It shares
+  // the qualifier's clear and runs on the ungated clock, so it falls one edge after either term does.
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      core_ready_q <= 1'b0;
+    end else begin
+      core_ready_q <= qualified_q & core_released;
+    end
+  end
+
+  assign core_ready = core_ready_q;
 
 endmodule
