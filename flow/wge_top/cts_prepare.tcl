@@ -64,3 +64,17 @@ while {1} {
 set ::forwarded_clock [list [$buffer getName] [[$input getMTerm] getName] [[$input getNet] getName]]
 $input disconnect
 utl::report "clk_out chain taken off [lindex $::forwarded_clock 2] at [$buffer getName]"
+
+# reference clock buffer
+# ref_clk ran unbuffered from its port to the PLL (buffer_ports leaves clock
+# inputs out), and its slew at REF_CLK read 94.7 ps at SS in run c1, over the
+# PLL view's 80 ps. A buffer just south of the halo, below the pin, drives it.
+set pll [lindex [instances_of npu_pll] 0]
+set pin_box [[[ord::get_db_block] findInst $pll] findITerm REF_CLK]
+set pin_box [$pin_box getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set y [expr {[$pin_box yMin] / double($dbu) - $::pll_halo - 2 * $::row_height}]
+insert_buffer -net ref_clk -buffer_cell BUFx4_ASAP7_75t_R -location [list $x $y] \
+  -buffer_name ref_clk_buffer -net_name ref_clk_buffered
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
