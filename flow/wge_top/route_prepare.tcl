@@ -28,3 +28,10 @@ proc repair_timing_helper {args} {
     utl::warn FLW 18 "timing repair stopped: $message"
   }
 }
+
+# slew margin
+# Sign-off read 8 signal pins over the 320 ps limit in run c1 (worst 409.2 ps,
+# a scan input), which the global-route repair had not fixed. That repair now
+# works to 20% under the limit, to cover the difference between its estimate
+# and the extraction.
+set ::env(SLEW_MARGIN) 20
