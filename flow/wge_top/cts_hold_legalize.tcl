@@ -1,4 +1,4 @@
-# Hold buffers over the partitions, before legalization. Sourced by
+# Repair buffers over the partitions, before legalization. Sourced by
 # cts_finish.tcl (the clock tree stage's repair) and route_prepare.tcl (the
 # global route stage's repair), with ::unplaced_db naming the database that
 # is kept if legalization fails.
@@ -11,7 +11,9 @@
 # past the die's edge is not a choice, so a buffer is never clamped back
 # over the macro). If legalization still fails, the hold buffers that are
 # still over a macro or a placement blockage are removed (their paths stay
-# among the listed hold misses) and it runs once more.
+# among the listed hold misses) and it runs once more. The global route
+# stage's slew repair does the same with its buffers (run d1: wire7249, a
+# BUFx16f over tile 2), so every placed buffer is treated alike.
 proc macro_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,7 +32,8 @@ proc hold_buffers_over_macros {} {
   set found {}
   set boxes [macro_boxes]
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match hold* [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
+        || ![string match {BUF*} [[$inst getMaster] getName]]} {
       continue
     }
     set box [$inst getBBox]
