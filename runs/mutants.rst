@@ -35,3 +35,15 @@ Three survivors remain, and no test can catch them:
        show it.
    * - bit 54 of an activation word stuck at 1 in the distributor
      - bit 54 lies in activation byte 6, which is unused at 6 columns.
+
+The draw at commit ded28f7 (core readiness registered in the lock qualifier)
+leaves the same three survivors, 27 of 30 and 20 of 20. For the first, a
+k-induction proof with SymbiYosys, run outside the repository on
+wge_fp32_add from a zero start, proved the registered sum never equal to 1 and
+failed as it should on the reachable sum 4; a miter of the adder against its
+mutant also proved equal outputs. Two weaknesses follow from the other two.
+The safe release of scale set 1 rests on the one-cycle lead of lane 1, a fact
+of the spine's stages that the specification does not state, so a change of
+the drain stages could turn that mutant into a real fault that no run shows.
+Bytes 6 and 7 of every activation word are buffered, carried over the spine
+and written to the tiles' SRAMs although no tile reads them at 6 columns.
