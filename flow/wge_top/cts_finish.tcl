@@ -190,8 +190,11 @@ delay_loads $root_name $top_loads $target top_mean
 # them over first, and the chain goes ahead of it. A chained BUFx4 with one
 # load adds less than the loaded one measured above (in run t11 the single
 # pass sized from that one left the lock qualifier 120 ps early), so chains
-# grow in rounds, each measured again, until every leaf lies within half a
-# buffer of the target.
+# change in rounds, each legalized and measured again, until every leaf lies
+# within half a buffer of the target. In run d1 the rounds were measured with
+# the chain's buffers still stacked at one point, and legalization then made
+# the lock qualifier's 22 late by 68 ps, so a round can also take buffers
+# out.
 proc pin_microns {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -248,39 +251,64 @@ dict for {net entries} [register_latencies core_clk] {
   set entry [leaf_entry $pins]
   dict set leaves [get_full_name $entry] [dict create entry $entry pins [lmap pin $pins {get_full_name $pin}] each 20.0]
 }
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
+  if {$round > 0} {
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  }
   estimate_parasitics -placement
   set latencies [pin_latencies]
   set added 0
+  set removed 0
   set worst 0.0
   dict for {name leaf} $leaves {
     set now [mean [lmap pin [dict get $leaf pins] {dict get $latencies $pin}]]
-    if {[dict exists $leaf before]} {
-      set gain [expr {$now - [dict get $leaf before]}]
+    if {[dict exists $leaf before] && [dict get $leaf count] != 0} {
+      set gain [expr {abs($now - [dict get $leaf before])}]
       if {$gain > 1.0} {
-        dict set leaf each [expr {$gain / [dict get $leaf count]}]
+        dict set leaf each [expr {max(5.0, $gain / abs([dict get $leaf count]))}]
       }
     }
     set early [expr {$target - $now}]
-    set worst [expr {max($worst, $early)}]
+    set worst [expr {max($worst, abs($early))}]
     set count [expr {int(round($early / [dict get $leaf each]))}]
+    set chain [expr {[dict exists $leaf chain] ? [dict get $leaf chain] : {}}]
+    set count [expr {max($count, -[llength $chain])}]
     dict set leaf before $now
     dict set leaf count $count
-    dict set leaves $name $leaf
-    if {$count < 1} {
-      continue
-    }
     set entry [dict get $leaf entry]
-    set location [pin_microns $entry]
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $entry -location $location -buffer_name leaf_delay_$leaf_step
-      incr leaf_step
-      incr added
+    if {$count > 0} {
+      set location [pin_microns $entry]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $entry -location $location -buffer_name leaf_delay_$leaf_step
+        lappend chain [get_cells -of_objects [lindex [driver_input $entry] 0]]
+        incr leaf_step
+        incr added
+      }
+    } elseif {$count < 0} {
+      set late [lrange $chain end-[expr {-$count - 1}] end]
+      set names [lmap cell $late {get_full_name $cell}]
+      remove_buffers {*}$late
+      set kept {}
+      foreach buffer $names {
+        if {[[ord::get_db_block] findInst $buffer] ne "NULL"} {
+          lappend kept $buffer
+        }
+      }
+      if {[llength $kept]} {
+        utl::warn FLW 22 "leaf balancing: [llength $kept] delay buffers ahead of $name were not removed"
+        dict set leaf chain {}
+        dict set leaves $name $leaf
+        continue
+      }
+      set chain [lrange $chain 0 end-[expr {-$count}]]
+      incr removed [llength $late]
     }
+    dict set leaf chain $chain
+    dict set leaves $name $leaf
   }
-  utl::report [format "leaf balancing round %d: %d leaves, earliest %.1f ps before the target, %d buffers added" \
-    $round [dict size $leaves] $worst $added]
-  if {!$added} {
+  utl::report [format "leaf balancing round %d: %d leaves, farthest %.1f ps from the target, %d buffers added, %d removed" \
+    $round [dict size $leaves] $worst $added $removed]
+  if {!$added && !$removed} {
     break
   }
 }
