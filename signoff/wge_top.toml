@@ -128,7 +128,7 @@ reason = "The RST pin and LOCK clear the lock qualifier asynchronously, and its 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
-to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q", "u_clocking.u_lock_qualifier.core_ready_q"]
+to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q", "u_clocking.u_lock_qualifier.core_ready"]
 reason = "The lock count, the qualifier and core readiness share the asynchronous clear of the lock synchronizer. When it is released they load 0 for two edges, because the synchronizer's output is still low and readiness follows the qualifier flop, so a release near an edge cannot leave them in another state."
 
 [[crossing]]
@@ -139,6 +139,6 @@ reason = "These terms can only close the lock gate, because the qualifier flop i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clocking.u_lock_qualifier.core_ready_q"]
+from = ["u_clocking.u_lock_qualifier.core_ready"]
 to = ["u_clocking.u_core_ready_sync.meta"]
 reason = "Core readiness is one register of the lock qualifier, the released core reset ANDed with the qualifier flop on the PLL output, and reaches the ring's request sequencer through a two-flop synchronizer on the ring clock."
