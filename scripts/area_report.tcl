@@ -210,8 +210,14 @@ foreach level $levels {
         dict set partitions [$inst getName] [box_of $inst]
       }
       if {$master eq "npu_pll"} {
+        # the top's setup also sets the flow's clock wire estimate, which
+        # needs a timing library, so only its sizes are read, apart
         if {![info exists ::pll_halo]} {
-          source flow/wge_top/setup.tcl
+          set settings [interp create]
+          $settings eval {proc set_wire_rc {args} {}}
+          $settings eval [list source flow/wge_top/setup.tcl]
+          set ::pll_halo [$settings eval {set ::pll_halo}]
+          interp delete $settings
         }
         lassign [box_of $inst] x1 y1 x2 y2
         set pll_keepout [list [expr {$x1 - $::pll_halo}] [expr {$y1 - $::pll_halo}] [expr {$x2 + $::pll_halo}] [expr {$y2 + $::pll_halo}]]

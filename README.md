@@ -80,15 +80,17 @@ east column, the PLL in the north-east corner), run c1, top at commit 7502995.*
 
 ### RTL freeze
 
-The RTL is frozen at commit 3d20e6a. The last changes each came from a failing run or a finding: the
+The RTL is frozen at commit ded28f7. The last changes each came from a failing run or a finding: the
 next-scale multiplier by a constant (slew limit after placement), the lane FIFOs sized from the drain
 window, the gradient stream's controls gated while the PLL is unlocked (four-state simulation), the
 Icarus-readable indexing in three top units, the lock qualifier's output gated by the PLL's
-clear (gate-level simulation), and, at 3d20e6a, core readiness taken into the ring domain by a plain
+clear (gate-level simulation), at 3d20e6a core readiness taken into the ring domain by a plain
 two-flop synchronizer, as the specification's crossing table gives it (the reset synchronizer used
 before was cleared asynchronously and read as data by several registers of the ring's request
-sequencer, found while writing the top's crossing entries). Areas from which the outline is fixed,
-from the first pass at 6be7933 (the change at 3d20e6a swaps two flops for two others):
+sequencer, found while writing the top's crossing entries), and at ded28f7 core readiness registered
+in the lock qualifier ahead of that synchronizer (sign-off's crossing check of run c1 found the AND
+of two core registers there able to glitch). Areas from which the outline is fixed, from the first
+pass at 6be7933 (the changes since swap two flops for two others and add one):
 
 | Level | Cells at synthesis | Placed cells | Cell area | Die | Utilization |
 |---|---|---|---|---|---|
