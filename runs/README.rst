@@ -289,3 +289,14 @@ and DRC counts are not available before routing ("-").
      - 35,158
      - 5,678
      - `top, third pass <top_third_pass.rst>`_
+   * - d1
+     - wge_top
+     - GDS, sign-off (open), handoff, on c1's partitions
+     - +66.3
+     - 0
+     - -27.6
+     - 0
+     - 1
+     - 32,947
+     - 5,520
+     - `top, fourth pass <top_fourth_pass.rst>`_

@@ -17,66 +17,63 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 Status
 ------
 
-The design is not signed off. Run c1 is `make signoff` from a fresh clone, which rebuilt every level
-to GDS and ran `signoff run` and the project's checks; the figures below are that run's. Both
-partitions pass their full sign-off (`SIGNOFF PASS`): the dequantizer's one open item of the last
-pass, a net at 324.2 ps against the 320 ps slew limit, is closed by a slew repair at finishing that
-gives the net's driver its SLVT flavour on the routed layout (310.3 ps). The top is routed with no
-global-route overflow and one detailed-route marker, passes DRC, and its full `signoff run` ends
-`SIGNOFF OPEN`: 21 checks pass, and every item that fails stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+The design is not signed off. Both partitions pass their full sign-off (`SIGNOFF PASS`, run c1, whose
+partition files have not changed since). Run d1 took the top alone through the flow again on those
+partitions, with the fixes of its pass (see [runs/top_fourth_pass.rst](runs/top_fourth_pass.rst)),
+and its full `signoff run` ends `SIGNOFF OPEN`: every item that fails stands in
+[signoff/pending](signoff/pending) with its figure and cause. The rail short, rst_n's removal and
+bound, the lock qualifier's port skew, the signal slew misses and the core-readiness crossing of c1
+are closed, setup is met at every corner in both modes (+66.3 ps at the top, +10.8 ps flat across the
+levels), and DRC and LVS pass.
 
-Missed at the top, from the full sign-off of c1:
+Missed at the top, from the full sign-off of d1:
 
 | Class | Miss | Cause |
 |---|---|---|
-| LVS, routing shorts, IR | VDD to VSS through tiles 0 and 2; IR 2.34% and 5.45% read on that layout | the top's follow-pin rails at y 185.49 and 185.76 um are cut flush at the tiles' edges and touch the tiles' own rails |
-| slack | hold -7.8 ps (FF, 15 endpoints) in func mode, -165.0 ps (SS) on one chain hop in shift mode; removal -33.8 ps (TT) from rst_n to the lock qualifier | hold repair stopped at its buffer limits; the lock qualifier's clock arrives 150 ps after the mean |
-| clocks | clock slew over 60 ps at TT on 168 of 8,573 pins (1,021 in t11); port skew 150.6 ps on the lock qualifier | leaf nets; the qualifier's 25-buffer delay chain is longer after routing than estimated |
-| electrical | 8 signal pins over 320 ps at SS (worst 409.2 ps) | nets left when the global-route repair reached its limit |
-| crossings | core readiness can glitch ahead of its synchronizer | an AND of two core registers drives it (the RTL needs a register there) |
-| sdc | the rst_n bound toward ring_clk is 1.748 ns against 1.176 | rst_n's input delay carries the mean clock arrival through its reference pin |
-| routing | 1 M5 spacing marker beside the PLL halo | not cleared by detailed routing |
+| slack | hold -20.3 ps (FF, 167 scan inputs) and -0.6 ps (TT, 1) in func mode; -27.6 ps (SS) on 3 chain hops in shift mode | the global-route hold repair stopped at its buffer limit; shift-mode hold is not repaired at the top |
+| clocks | clock slew over 60 ps at TT on 144 of 8,574 pins (worst 74.4 ps; 168 and 143.4 ps in c1) | leaf nets |
+| IR | 2.34% (VDD) and 5.45% (VSS) against 1.7%, worst inside tiles 3 and 1 | unchanged by the rail fix, so a reading of the grid; not analysed yet |
+| routing | 1 M5 spacing marker beside the PLL halo (pll_div[10] and VSS) | not cleared by detailed routing |
 
-Setup is met at every corner in both modes at the top (+19.4 ps at SS). Scan shift through all 16
-chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%, and
-the revised PLL halo check finds no cell and no engine net in the halo. The RTL is frozen at commit
-3d20e6a (see below). The runs are in [runs/](runs/README.rst).
+Flat across the levels (the project's checks), the core clock reaches its sinks at 460 to 688 ps
+from the PLL output at SS (mean 573 ps, cap 595 ps) with 227.3 ps of skew (100 ps allowed), so R14
+is missed. Scan shift through all 16 chains passes on the final netlists, the four-state reset
+simulation passes, VDDA drop is 0.54%, and the PLL halo check finds no cell and no engine net in the
+halo. The RTL is frozen at commit ded28f7 (see below). The runs are in [runs/](runs/README.rst).
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps; top +19.4 ps (sign-off, both modes, every corner); -23.7 ps flat across the levels (scan_in[7] into tile 2) | c1 |
-| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -7.8 ps (FF, func) and -165.0 ps (SS, shift, one chain hop) at sign-off; -33.6 ps flat (FF, func) | c1 |
-| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 481 to 723 ps at SS, mean 574 (miss); test_clk 768 ps on the sinks that the timer clocks (miss) | c1 |
-| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 241.6 ps at SS, 121.2 ps at FF (miss) | c1 |
-| clk_out delay from the PLL output (hand-off figure) | stated | 173.1 ps at SS, 90.0 ps at FF (flat) | c1 |
-| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.34% (VDD) and 5.45% (VSS), read on the layout with the rail short, so not a reading of the grid | c1 |
-| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) by the project's check, 0.64% by sign-off | c1 |
-| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | c1 |
-| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | c1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps (c1); top +66.3 ps (sign-off, both modes, every corner); +10.8 ps flat across the levels | d1 |
+| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF, c1); top -20.3 ps (FF, func) and -27.6 ps (SS, shift) at sign-off; -20.3 ps flat (FF, func) | d1 |
+| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 460 to 688 ps at SS, mean 573 (miss); test_clk 605.2 ps on the sinks that the timer clocks (miss) | d1 |
+| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 227.3 ps at SS, 146.0 ps at FF (miss) | d1 |
+| clk_out delay from the PLL output (hand-off figure) | stated | 171.6 ps at SS, 90.1 ps at FF (flat) | d1 |
+| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17% (c1); top 2.34% (VDD) and 5.45% (VSS) (miss) | d1 |
+| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) by the project's check | d1 |
+| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | d1 |
+| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.5% of cells | d1 |
 | Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
 | Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | c1 |
 | Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | c1 |
-| Top logic size, estimate | about 11,000 cells | 23,194 at synthesis (over); 35,158 after routing with clock, repair and hold buffers | c1 |
+| Top logic size, estimate | about 11,000 cells | 23,196 at synthesis (over); 32,947 after routing with clock, repair and hold buffers | d1 |
 | Channels between partitions | at most 12 um | 11.864 and 11.880 um | c1 |
-| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | c1 |
-| Power | reported | 127.6 mW at SS on the workload run (top with partitions) | c1 |
-| Coverage | 90% of lines and branches | 99.63% and 98.62% | c1 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the top; the check passes at every level | c1 |
+| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | d1 |
+| Power | reported | 127.4 mW at SS on the workload run (top with partitions) | d1 |
+| Coverage | 90% of lines and branches | 99.63% and 98.62% | d1 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the top; the three survivors cannot change an output ([runs/mutants.rst](runs/mutants.rst)) | d1 |
 
-Run c1 is `make signoff` in a fresh clone, brought forward while it ran: the tile was built at
-commit 9891f7c (its files have not changed since), the dequantizer at 9b129c1 and the top at 7502995,
-and sign-off and the project's checks ran at c19f25c and bec4472. The top's sign-off was run by hand
-after make had skipped it (see the pending row `make_signoff`), and once more with `--record` at
-d7a2596 after the tile's sign-off had been run again on the same layout (its first report predated
-the RTL change at 3d20e6a); the top's figures here are from that last run, whose figures are in
-`runs/signoff.csv`. Every figure that rests on the SRAMs'
-typical-only views is an estimate.
+Run d1 was started at commit ded28f7 in the working build, with the partitions of c1 kept by the
+content of their inputs. Its clock tree stage ran at 979bf3b in a second checkout and its results
+were copied in (see the pending row `make_signoff`), and its route and finish stages ran at
+979bf3b. The top's sign-off figures here are from the full run with `--record` at af8af41, which
+wrote `runs/signoff.csv`; the partitions' sign-off was run again on their c1 layouts, because the
+RTL change made their reports stale. Every figure that rests on the SRAMs' typical-only views is an
+estimate.
 
 ![Routed top](doc/figures/wge_top_routed.png)
 
 *Routed top (cells and fill; tiles in two rows with the spine between them, the dequantizer in the
-east column, the PLL in the north-east corner), run c1, top at commit 7502995.*
+east column, the PLL in the north-east corner), run d1 at commit 979bf3b.*
 
 ### RTL freeze
 
@@ -129,7 +126,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
 `build/` is a work folder and is never committed. A stage's results are kept when the content of its
-inputs is unchanged. `make signoff` was run from a fresh clone in run c1 (see the pending row `make_signoff`).
+inputs is unchanged. `make signoff` was run from a fresh clone in run c1; run d1 rebuilt the top alone (see the pending row `make_signoff`).
 
 Layout of the repository
 ------------------------
