@@ -132,9 +132,13 @@ Results
 
 Detailed routing ended with one marker, the M5 spacing between pll_div[10]
 and a VSS shape south of the PLL halo that c1 had too. The top's full
-sign-off (run with ``--record`` at af8af41, after the partitions' sign-off
-was run again on their c1 layouts because the RTL change made their reports
-stale) ends open, every failing item on the pending list:
+sign-off (run with ``--record`` at 79e045e, after the partitions' sign-off
+was run again on their c1 layouts, PASS, because the RTL change made their
+reports stale) ends open, every failing item on the pending list. A first
+full run at af8af41, started while the partitions' sign-off was running,
+found their reports missing for power, IR and levels. The run at 79e045e
+ends ``SIGNOFF OPEN`` with 25 checks passing and slack, clocks, IR and routing
+open:
 
 .. code-block:: text
 

@@ -17,10 +17,11 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 Status
 ------
 
-The design is not signed off. Both partitions pass their full sign-off (`SIGNOFF PASS`, run c1, whose
-partition files have not changed since). Run d1 took the top alone through the flow again on those
+The design is not signed off. Both partitions pass their full sign-off (`SIGNOFF PASS`, on their layouts of run c1, whose files
+have not changed since, run again at af8af41 because the RTL change made their reports stale). Run d1 took the top alone through the flow again on those
 partitions, with the fixes of its pass (see [runs/top_fourth_pass.rst](runs/top_fourth_pass.rst)),
-and its full `signoff run` ends `SIGNOFF OPEN`: every item that fails stands in
+and its full `signoff run` ends `SIGNOFF OPEN` (25 checks pass; slack, clocks, IR and routing are
+open): every item that fails stands in
 [signoff/pending](signoff/pending) with its figure and cause. The rail short, rst_n's removal and
 bound, the lock qualifier's port skew, the signal slew misses and the core-readiness crossing of c1
 are closed, setup is met at every corner in both modes (+66.3 ps at the top, +10.8 ps flat across the
@@ -65,9 +66,10 @@ halo. The RTL is frozen at commit ded28f7 (see below). The runs are in [runs/](r
 Run d1 was started at commit ded28f7 in the working build, with the partitions of c1 kept by the
 content of their inputs. Its clock tree stage ran at 979bf3b in a second checkout and its results
 were copied in (see the pending row `make_signoff`), and its route and finish stages ran at
-979bf3b. The top's sign-off figures here are from the full run with `--record` at af8af41, which
-wrote `runs/signoff.csv`; the partitions' sign-off was run again on their c1 layouts, because the
-RTL change made their reports stale. Every figure that rests on the SRAMs' typical-only views is an
+979bf3b. The top's sign-off figures here are from the full run with `--record` at 79e045e, which
+wrote `runs/signoff.csv`. An earlier full run at af8af41 gave the same figures but could not read
+the partitions' reports for power, IR and levels, because their sign-off was running at the same
+time. Every figure that rests on the SRAMs' typical-only views is an
 estimate.
 
 ![Routed top](doc/figures/wge_top_routed.png)
