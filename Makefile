@@ -129,11 +129,12 @@ power-sources: floorplan-wge_top
 	grep -v '^#' $(call results,wge_top)/power_sources.toml > build/power_sources.drawn
 	cmp build/power_sources.committed build/power_sources.drawn
 
-checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop
+checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop ir-spread ir-spread-planted
 .PHONY: checks $(addprefix check-,$(checks))
 checks: $(addprefix check-,$(checks))
 
-check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-pll-halo-planted check-area-report check-vdda-drop: gds-wge_top
+check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-pll-halo-planted check-area-report check-vdda-drop \
+	check-ir-spread check-ir-spread-planted: gds-wge_top
 
 check-scan-shift:
 	scripts/scan_shift.sh
@@ -154,6 +155,20 @@ check-pll-halo check-area-report check-vdda-drop: check-%:
 # passes only if it reports each of them.
 check-pll-halo-planted:
 	PLL_HALO_PLANT=1 openroad -no_init -threads 2 -exit scripts/pll_halo.tcl
+
+# The top's drop with each partition's current spread along its M6 supply
+# pins (scripts/ir_spread.tcl), on the slow corner's cell libraries.
+ir_spread = IR_CELL_LIBS="$$($(call orfs,wge_top) print-WC_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^WC_NLDM_LIB_FILES: //p')" \
+	openroad -no_init -threads 2 -exit scripts/ir_spread.tcl
+
+check-ir-spread:
+	$(ir_spread)
+
+# The same check fed from one bump in four must fail the limit (exit 1, not
+# a stop).
+check-ir-spread-planted:
+	IR_PLANT=1 $(ir_spread); test $$? -eq 1
+	grep -q '^FAIL ir_spread_planted: worst drop' build/checks/ir_spread_planted.rpt
 
 signoff: signoff-wge_top checks
 

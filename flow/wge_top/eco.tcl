@@ -31,8 +31,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # margins over sign-off's bar of 0: new buffers' nets are estimated until
-# they are routed (ECO_HOLD_MARGIN, in ps, sets another for a trial run)
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+# they are routed, and every net is routed again after the repair. In run
+# e1 a margin of 5 ps left functional hold at 5.0 ps in this reading and at
+# -9.2 ps in sign-off's (FF, two endpoints), so the margin covers that 14 ps
+# shift (ECO_HOLD_MARGIN, in ps, sets another for a trial run).
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 set max_buffer_percent 3
 
 proc hold_report {label} {

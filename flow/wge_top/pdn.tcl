@@ -47,13 +47,31 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
-# The sign-off feeds each bump over its pad on the M9 strap beneath it, so
-# the feed points are written out for the power settings.
+# M8 and M9 straps may be at most 2 um wide, so VDD and VSS run on each of
+# them in bundles of straps 1.6 um wide. On M9 a bundle is five straps 4.99
+# um apart, centred (within 0.05 um) under each column of the net's bumps;
+# on M8 it is three straps 4.16 um apart, VDD's centred on every bump row
+# and VSS's halfway between the rows. One M9 strap under each bump column
+# and one M8 strap for each net and row, as first drawn, left the top's
+# drop at several times its share: scripts/ir_spread.tcl on run e1's
+# floorplan read 6.64% on VSS with single straps and 1.46% with these
+# bundles, against 1.7%.
+set strap 1.6
+set m9_step 4.99
+set m8_step 4.16
+
+# The sign-off feeds each bump over its pad on the M9 straps beneath it, so
+# the feed points are written out for the power settings: five along each
+# strap of the bundle that lies under the 16 um pad (the middle three).
+# VDDA keeps a single strap under each of its bumps.
 set feeds [dict create]
 foreach bump $bumps {
   lassign $bump net x y
-  foreach step {-8 -4 0 4 8} {
-    dict lappend feeds $net [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $::bump_pad / 16}]]
+  foreach offset [expr {$net eq "VDDA" ? {0} : {-1 0 1}}] {
+    foreach step {-8 -4 0 4 8} {
+      dict lappend feeds $net [format {["M9", %.3f, %.3f]} [expr {$x + $offset * $m9_step}] \
+        [expr {$y + $step * $::bump_pad / 16}]]
+    }
   }
 }
 set file [open $::env(RESULTS_DIR)/power_sources.toml w]
@@ -78,7 +96,6 @@ proc draw_strap {net layer x1 y1 x2 y2} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] STRIPE
 }
 
-set strap 1.6
 foreach x [list $over_x $beside_x] {
   draw_strap VDDA M9 [expr {$x - $strap / 2}] [expr {$pll_y1 - $::pll_halo}] [expr {$x + $strap / 2}] $height
 }
@@ -92,17 +109,24 @@ for {set y [expr {$pll_y1 + 2.0}]} {$y + $strap < $pll_y2 - 1.0} {set y [expr {$
 # core grid
 # Rails and the M5 and M6 straps match the partitions'. M7 crosses the
 # partitions to reach their M6 supply pins, and M8 and M9 carry the bumps'
-# current, with every M9 strap under a column of its own net's bumps.
+# current, with every M9 bundle under a column of its own net's bumps.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$half_pitch / 2 - $strap}] -pitch $half_pitch \
-  -offset [expr {$y0 - $strap / 2}] -nets {VDD VSS} -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$half_pitch - $strap}] -pitch $::bump_pitch \
-  -offset [expr {$x0 - $strap / 2}] -nets {VDD VSS} -extend_to_boundary
+# A stripe's offset places its centre line, and each bundle is one stripe
+# pattern with its net named once for each strap. A pattern of two VSS
+# straps along the south edge stands in for the bundle that would lie
+# half across it, so that the south rows of the tiles reach VSS on M8
+# within a few um, as the north rows do.
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$m8_step - $strap}] -pitch $half_pitch \
+  -offset [expr {$y0 - $m8_step}] -nets {VDD VDD VDD VSS VSS VSS} -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $strap -spacing [expr {$m8_step - $strap}] -pitch $height \
+  -offset [expr {$y0 - $half_pitch / 2}] -nets {VSS VSS} -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$m9_step - $strap}] -pitch $::bump_pitch \
+  -offset [expr {$x0 - 2 * $m9_step}] -nets {VDD VDD VDD VDD VDD VSS VSS VSS VSS VSS} -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
