@@ -101,7 +101,7 @@ it. Runs are those of the testbench, described in the specification, section Ver
      - high
      - Each bump is fed over its 16 um pad footprint, each rail has its own 50 um grid, and the limit
        is split as 1.7% at the top and 0.3% in each partition.
-     - signoff ir at every level, VDDA drop report
+     - signoff ir at every level, VDDA drop report, top drop with spread partition current
    * - R13
      - Routing blockages on M1 to M7 over the halo left the PLL's signal pins no way in, and two VDDA
        bumps could not both sit over a 40 um wide PLL on a 50 um grid.

@@ -1,25 +1,12 @@
-# Static IR drop of the top's VDD and VSS grids with each partition's
-# current spread along its supply pins.
+# The sign-off's drop check gives each partition's current to one node tied
+# to the middle of every supply strap of the partition, so the current runs
+# along the M6 straps from their middles to the top's vias. Here each
+# partition's power goes instead on small loads along its M6 supply straps,
+# the same current every IR_LOAD_STEP um, as its own grid delivers it at
+# each M5 crossing. The result is the top's share of the drop. The
+# partitions' own drop is judged in their sign-off.
 #
-# It stands in for the sign-off's drop check at the top, which is a pending
-# tool item: that check gives each partition's whole current to one node
-# joined to the middle of each of its supply straps, so the current runs
-# along the straps from their middles to the top's vias.
-#
-# The partitions' supply pins are their M6 straps, which the top joins from
-# M7. The partitions' own grid takes current up to M6 at every M5 crossing,
-# so the current enters each strap along its length. Here each partition's
-# power is put on small loads spaced IR_LOAD_STEP um apart along every one of
-# its M6 supply straps, the same current on each, and the partition itself
-# carries none. The top's own cells carry the power that the timer gives them
-# with the constraints of the final database and the timer's default
-# activity. Each bump feeds the M9 strap under it over its pad footprint. The
-# drop is read at every top cell's supply pin and at every load, and is the
-# top's share of the drop: the partitions' own drop comes on top of it and is
-# reported by their own sign-off.
-#
-# IR_PLANT=1 feeds each net from one bump in four only, a supply that must
-# fail the limit, so that the check is seen to fail on a bad input.
+# IR_PLANT=1 feeds each net from one bump in four, which must fail.
 
 proc setting {name default} {
   expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
@@ -33,7 +20,7 @@ set sources_file [setting IR_SOURCES [file dirname $database]/power_sources.toml
 set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set limit [setting IR_LIMIT 1.7]
 set step [setting IR_LOAD_STEP 1.0]
-# the bumps' pad footprint, which also parts one pad's feed points from the next
+# bump pad footprint
 set pad_size [setting IR_PAD 16.0]
 set plant [setting IR_PLANT 0]
 set nets [setting IR_NETS {VDD VSS}]
@@ -62,8 +49,7 @@ proc give_up {text} {
   finish 2
 }
 
-# Liberty as the flow reads it at the slow corner, and each partition's own
-# power from its final report.
+# slow corner libraries
 set libraries [split [setting IR_CELL_LIBS {}]]
 if {![llength $libraries]} {
   give_up "no standard cell Liberty given (IR_CELL_LIBS)"
@@ -113,6 +99,7 @@ if {$phase eq "check"} {
   say "design [$block getName] from $database, with the loads added"
 }
 
+# each partition's power from its own final report
 proc partition_power {master} {
   set log build/$master/logs/asap7/$master/base/6_report.log
   if {![file exists $log]} {
@@ -130,7 +117,7 @@ proc partition_power {master} {
   list $power $corner
 }
 
-# Supply voltage: the slow corner's, from the standard cells' voltage map
+# supply voltage
 set channel [open [lindex $libraries 0]]
 fconfigure $channel -translation binary
 set text [read $channel]
@@ -153,7 +140,6 @@ set partition_names [lmap inst $partitions {$inst getName}]
 
 if {$phase eq "loads"} {
   # loads along the partitions' straps
-  # One master for each supply, a single M6 pin square inside the strap.
   set lib [odb::dbLib_create [ord::get_db] ir_spread_loads $tech]
   set m6 [$tech findLayer M6]
   set side [$m6 getWidth]
@@ -243,6 +229,7 @@ if {$phase eq "loads"} {
   exit 0
 }
 
+# The top's own cells take the timer's power at its default activity.
 read_sdc $sdc_file
 
 # layer resistance
@@ -278,8 +265,8 @@ proc bump_file {net file} {
   if {![regexp -line "^sources\\.$net\\s*=\\s*(.*)\$" $text -> points]} {
     give_up "$::sources_file has no feed points for $net"
   }
-  # A bump's feed points lie within its pad, and pads stand at least a pad
-  # apart, so points closer than a pad to a pad's first point are that pad's.
+  # Pads of one net stand 50 um apart, so feed points within one and a half
+  # pads of a pad's first point belong to that pad.
   set pads {}
   set feeds [regexp -all -inline {\[\s*"\w+"\s*,\s*([0-9.eE+-]+)\s*,\s*([0-9.eE+-]+)\s*\]} $points]
   foreach {match x y} $feeds {
