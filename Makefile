@@ -118,8 +118,9 @@ handoff: abstract-wge_top
 # sign-off of every level, then the project's own checks
 signoff-wge_top: $(addprefix signoff-,$(PARTITIONS))
 
+# each level's figures go to runs/signoff.csv
 signoff-%: gds-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml --record
 
 # The top's bump feed points are committed for signoff, and must be the ones
 # that its floorplan drew.
