@@ -9,22 +9,31 @@ foreach entry $::macro_clocks {
   set pin_box [[$inst findITerm [$mterm getName]] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set pattern "^clknet_leaf_\[0-9\]+_[string map {[ \\[ ] \\] . \\.} $net_name]\$"
+  # The builder gives the clock gates a tree of their own (leaves NAME)
+  # beside the registers' tree (leaves NAME_regs). A gate leaf sits a gate
+  # and two or three levels above the registers, so it is taken only where
+  # the clock has no register tree (run e1: SRAMs 32 to 91 ps early).
+  set escaped [string map {[ \\[ ] \\] . \\.} $net_name]
   set nearest {}
   set nearest_distance {}
-  foreach net [$block getNets] {
-    if {![regexp $pattern [$net getName]]} {
-      continue
-    }
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-          set nearest $net
-          set nearest_distance $distance
+  foreach pattern [list "^clknet_leaf_\[0-9\]+_${escaped}_regs\$" "^clknet_leaf_\[0-9\]+_${escaped}\$"] {
+    foreach net [$block getNets] {
+      if {![regexp $pattern [$net getName]]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          lassign [[$driver getInst] getLocation] x y
+          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+          if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
+          }
         }
       }
+    }
+    if {$nearest ne ""} {
+      break
     }
   }
   if {$nearest eq ""} {
