@@ -333,3 +333,36 @@ and DRC counts are not available before routing ("-").
      - 34,270
      - 5,622
      - `top, fifth pass <top_fifth_pass.rst>`_
+   * - f1
+     - wge_tile
+     - GDS, sign-off (PASS), in one make signoff from a fresh clone
+     - +98.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,646
+     - 3,513
+     - `sixth pass <top_sixth_pass.rst>`_
+   * - f1
+     - wge_dequant
+     - GDS, sign-off (PASS), in one make signoff from a fresh clone
+     - +63.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 34,481
+     - 4,923
+     - `sixth pass <top_sixth_pass.rst>`_
+   * - f1
+     - wge_top
+     - GDS with the routed-database ECO, sign-off (open, every miss listed), in one make signoff
+     - +1.7
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 37,923
+     - 5,888
+     - `sixth pass <top_sixth_pass.rst>`_

@@ -9,7 +9,7 @@ wge_dequant,excepted_endpoints,0
 wge_dequant,exceptions,2
 wge_dequant,hold_slack_ns,0.003487
 wge_dequant,period_ns,1.176
-wge_dequant,power_mw,19.9843
+wge_dequant,power_mw,19.9844
 wge_dequant,setup_slack_ns,0.063198
 wge_dequant,synth_cells,31457
 wge_dequant,timed_endpoints,21796
@@ -32,17 +32,17 @@ wge_tile,wire_length_um,111939
 wge_top,bench_cycles,16797
 wge_top,bench_macs_per_cycle,96
 wge_top,bench_tile_columns,6
-wge_top,cell_area_um2,5621.57
+wge_top,cell_area_um2,5888.02
 wge_top,core_area_um2,75506.7
 wge_top,die_area_um2,75506.7
 wge_top,excepted_endpoints,428
 wge_top,exceptions,21
-wge_top,hold_slack_ns,-0.009198
+wge_top,hold_slack_ns,-0.000402
 wge_top,macs_per_cycle_per_column,16
 wge_top,max_delays_ns,1.176
 wge_top,period_ns,20
-wge_top,power_mw,127.394
-wge_top,setup_slack_ns,0.046437
+wge_top,power_mw,127.486
+wge_top,setup_slack_ns,0.001657
 wge_top,synth_cells,23196
 wge_top,timed_endpoints,18850
-wge_top,wire_length_um,290031
+wge_top,wire_length_um,292914

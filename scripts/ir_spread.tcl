@@ -8,9 +8,7 @@
 #
 # IR_PLANT=1 feeds each net from one bump in four, which must fail.
 
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 set level [setting CHECK_LEVEL wge_top]
 set results build/$level/results/asap7/$level/base
@@ -31,23 +29,7 @@ file mkdir $out_dir
 set report_file $out_dir/$stem.rpt
 file delete $report_file
 
-set lines {}
-proc say {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {status} {
-  set channel [open $::report_file w]
-  puts $channel [join $::lines \n]
-  close $channel
-  exit $status
-}
-
-proc give_up {text} {
-  say "FAIL $::stem: $text"
-  finish 2
-}
+set check_name $stem
 
 # slow corner libraries
 set libraries [split [setting IR_CELL_LIBS {}]]

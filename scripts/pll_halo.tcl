@@ -1,6 +1,4 @@
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 set level [setting CHECK_LEVEL wge_top]
 set database [setting CHECK_DB build/$level/results/asap7/$level/base/6_final.odb]
@@ -10,23 +8,7 @@ file mkdir $out_dir
 set report_file $out_dir/[expr {$planting ? "pll_halo_planted.rpt" : "pll_halo.rpt"}]
 file delete $report_file
 
-set lines {}
-proc say {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {status} {
-  set channel [open $::report_file w]
-  puts $channel [join $::lines \n]
-  close $channel
-  exit $status
-}
-
-proc give_up {text} {
-  say "FAIL pll_halo: $text"
-  finish 2
-}
+set check_name pll_halo
 
 proc microns {dbu} {
   expr {double($dbu) / $::dbu}

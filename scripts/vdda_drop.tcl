@@ -1,6 +1,4 @@
-proc setting {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 set level [setting CHECK_LEVEL wge_top]
 set database [setting CHECK_DB build/$level/results/asap7/$level/base/6_final.odb]
@@ -13,23 +11,7 @@ file mkdir $out_dir
 set report_file $out_dir/vdda_drop.rpt
 file delete $report_file
 
-set lines {}
-proc say {text} {
-  puts $text
-  lappend ::lines $text
-}
-
-proc finish {status} {
-  set channel [open $::report_file w]
-  puts $channel [join $::lines \n]
-  close $channel
-  exit $status
-}
-
-proc give_up {text} {
-  say "FAIL vdda_drop: $text"
-  finish 2
-}
+set check_name vdda_drop
 
 foreach file [list $database $sources_file $liberty $platform/setRC.tcl $platform/rcx_patterns.rules] {
   if {![file exists $file]} {

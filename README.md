@@ -12,76 +12,75 @@ registers and stream formats in [doc/interface.rst](doc/interface.rst).
 
 ![Routed tile partition](doc/figures/wge_tile_routed.png)
 
-*Routed tile partition (cells; SRAMs on the east edge), run e1 at commit 882d410 (the same picture as run r3's at fc02add).*
+*Routed tile partition (cells; SRAMs on the east edge), run f1 at commit 9ea2339 (the same layout as runs e1 and r3).*
 
 Status
 ------
 
-The design is not signed off. Run e1 (see [runs/top_fifth_pass.rst](runs/top_fifth_pass.rst)) is the first
-on a new machine whose build folder started empty: every level was built again from a fresh clone. Both
-partitions pass their full sign-off again (`SIGNOFF PASS`, with the same figures as run c1), and the
-top's full `signoff run` ends `SIGNOFF FAIL` (24 checks pass; slack and IR open; routing, clocks and electrical fail: routing only on the pending row of the marker that e1 no longer has, which is now removed, and clocks and electrical on the two new misses, which now have rows). New in this pass: the M5 straps beside the PLL's
-pins are cut back from its halo, which clears the spacing marker of runs c1 and d1 (routing passes), and an
-ECO stage on the routed top repairs hold with the routing's extracted parasitics in both modes and grows
-clock drivers against clock slew. Shift-mode hold is now met; functional hold is down from -20.3 ps on
-167 endpoints to -9.2 ps on 2. The ECO also left two misses that d1 did not have (core clock port skew
-and two signal pins over the slew limit), and every failing item stands in [signoff/pending](signoff/pending)
-with its figure and cause: a sign-off of the routing, clocks, electrical, slack and IR groups with the new list
-ends `SIGNOFF PARTIAL` with routing passing and every other failing item on the list (the full run with the new list has not been run). Setup is met at every corner in both modes at the top (+46.4 ps), and DRC
-and LVS pass.
+The design is not signed off. Run f1 (see [runs/top_sixth_pass.rst](runs/top_sixth_pass.rst)) is
+one uninterrupted `make -k -j2 signoff` from a fresh clone at commit 9ea2339, which built every level
+to GDS, ran `signoff run` on each and then the project's checks, in 229 minutes. Both partitions pass
+their full sign-off (`SIGNOFF PASS`). The top ends `SIGNOFF OPEN`: 25 checks pass, and every item
+that fails stands in [signoff/pending](signoff/pending) with its figure and cause. New in this pass,
+the top's M8 and M9 supply straps run in bundles, which brought the top's drop from 5.45% to 2.03%
+on VSS in sign-off and to 1.46% in the project's own drop check, and the ECO repairs hold with
+15 ps of margin, which took functional hold from -9.2 ps to -0.4 ps but used up most of the setup
+margin on the scan-input paths into tile 2.
 
-Missed at the top, from the full sign-off of e1:
+Missed at the top, from the sign-off of f1:
 
 | Class | Miss | Cause |
 |---|---|---|
-| slack | hold -9.2 ps at FF on 2 endpoints in func mode (d1: -20.3 ps on 167, and -27.6 ps in shift mode) | not analysed; the ECO closed them in its own reading, with estimates for its new buffers' nets, and then routed every net again |
-| clocks | clock slew over 60 ps at TT on 91 of 8,574 pins (worst 78.9 ps; d1: 144 and 74.4 ps) | leaf wires: a larger driver gained under 2 ps on most of them |
-| clocks | core clock port skew 76.9 ps at SS (limit 58.8; d1 passed at 58.5) | the ECO's clock driver growth moved the mean and three port registers |
-| electrical | signal slew over 320 ps at SS on 2 pins (worst u_distributor/err_wr_data[96] D, 393.5 ps) | no slew repair runs after the ECO's rerouting; not analysed |
-| IR | 2.34% (VDD) and 5.45% (VSS) against 1.7% | tool: the check puts each partition's whole current on one M1 node at the centre of its pins (pending row); no own check stands in yet |
+| slack | hold -0.4 ps at FF on 1 endpoint in func mode (e1: -9.2 ps on 2) | the ECO's repair could not reach its margin everywhere (RSZ-0064) and every net is routed again after it |
+| clocks | clock slew over 60 ps at TT on 79 of 8,574 register pins (worst 79.7 ps) | leaf wires set the slew; the long clock nets of the top's tree are not split |
+| clocks | core clock port skew 77.9 ps at SS (limit 58.8) | the ECO grew tree buffers above the port registers' leaves, and the tree is aimed at the partitions' latest registers |
+| electrical | signal slew 343.2 ps at SS on 1 pin (limit 320) | no slew repair runs after the ECO routes every net again |
+| IR | 2.03% on VSS against 1.7% (VDD passes) | tool: the check feeds each partition's current at the middle of each of its supply straps (pending row); the project's check with the current spread along the straps stands in and passes at 1.46% |
 
-Flat across the levels (the project's checks), setup misses by 49.6 ps at SS on three scan-input paths
-into tile 2 (scan_in[6] to u_tile2/activation_write_addr[0] SI, in func mode) and hold by 9.2 ps at FF
-(9 endpoints); shift-mode flat figures cover only the registers outside gated groups (pending row
-`top_flat_shift`). The core clock reaches its sinks at 461 to 686 ps from the PLL output at SS (mean
-568.8 ps, cap 595 ps) with 224.9 ps of skew (100 ps allowed), so R14 is missed. Scan shift through all 16
-chains passes on the final netlists, the four-state reset simulation passes, VDDA drop is 0.54%, and the
-PLL halo check finds no cell and no engine net in the halo. The RTL is frozen at commit ded28f7 (see
-below). The runs are in [runs/](runs/README.rst).
+Flat across the levels (the project's checks), setup misses by 105.4 ps at SS on two scan-input paths
+into tile 2 (in func mode, timed at the core clock), and hold by 4.8 ps at FF on 19 endpoints.
+Shift-mode flat figures cover only the registers outside gated groups (pending row `top_flat_shift`).
+The core clock reaches its sinks at 467.0 to 703.0 ps from the PLL output at SS (mean 577.3 ps, cap
+595 ps) with 236.1 ps of skew (100 ps allowed), so R14 is missed. The causes were traced in f1's
+record: the tiles' SRAMs hang on the clock gates' tree, late gated groups and a long clock net at
+the top, a tree target set by the partitions' latest registers, and the ECO's growth of tree
+buffers. Two of the fixes were committed after f1 and have not yet run in full (see below). Scan
+shift through all 16 chains passes on the final netlists, the four-state reset simulation passes,
+VDDA drop is 0.54%, and the PLL halo check finds no cell and no engine net in the halo. The RTL is
+frozen at commit ded28f7 (see below). The runs are in [runs/](runs/README.rst).
 
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps; top +46.4 ps (sign-off, both modes, every corner); -49.6 ps flat across the levels on three scan-input paths into tile 2 (miss) | e1 |
-| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -9.2 ps (FF, func, 2 endpoints) at sign-off, shift mode met; -9.2 ps flat (FF, func) | e1 |
-| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 461 to 686 ps at SS, mean 568.8 (miss); test_clk 603.4 ps on the sinks that the timer clocks (miss) | e1 |
-| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 43 and 47 ps inside; flat 224.9 ps at SS, 139.8 ps at FF (miss) | e1 |
-| clk_out delay from the PLL output (hand-off figure) | stated | 171.9 ps at SS, 90.5 ps at FF (flat) | e1 |
-| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.34% (VDD) and 5.45% (VSS) (open: a tool item, see above) | e1 |
-| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) by the project's check | e1 |
-| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | e1 |
-| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | e1 |
+| Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps; top +1.7 ps (sign-off, both modes, every corner); -105.4 ps flat across the levels on two scan-input paths into tile 2 (miss) | f1 |
+| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -0.4 ps (FF, func, 1 endpoint) at sign-off, shift mode met; -4.8 ps flat (FF, func) | f1 |
+| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 467.0 to 703.0 ps at SS, mean 577.3 (miss); test_clk 601.4 ps on the sinks that the timer clocks (miss) | f1 |
+| Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 42.9 and 47.3 ps over their registers, 117.7 ps in a tile with its SRAMs (miss); flat 236.1 ps at SS, 149.4 ps at FF (miss) | f1 |
+| clk_out delay from the PLL output (hand-off figure) | stated | 177.3 ps at SS, 91.9 ps at FF (flat) | f1 |
+| Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.03% on VSS in sign-off (open: a tool item, see above), 1.46% on VSS and 0.83% on VDD by the project's check | f1 |
+| VDDA drop at the PLL pins | at most 2% | 0.54% (3.4 mV) by the project's check | f1 |
+| PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | f1 |
+| SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | f1 |
 | Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
-| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | e1 |
-| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | e1 |
-| Top logic size, estimate | about 11,000 cells | 23,196 at synthesis (over); 34,270 after routing with clock, repair and hold buffers | e1 |
-| Channels between partitions | at most 12 um | 11.864 and 11.880 um | e1 |
-| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | e1 |
-| Power | reported | 127.4 mW at SS on the workload run (top with partitions) | e1 |
+| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | f1 |
+| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | f1 |
+| Top logic size, estimate | about 11,000 cells | 23,196 at synthesis (over); 37,923 after routing with clock, repair and hold buffers | f1 |
+| Channels between partitions | at most 12 um | 11.864 and 11.880 um | f1 |
+| Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | f1 |
+| Power | reported | 127.5 mW at SS on the workload run (top with partitions) | f1 |
 | Coverage | 90% of lines and branches | 99.63% and 98.62% | e1 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 at the top; the three survivors cannot change an output ([runs/mutants.rst](runs/mutants.rst)) | e1 |
 
-Run e1 built every level from a fresh clone on a new machine: the partitions at 882d410 (their files
-have not changed since) and the top at d752c0e, brought forward to 603872a, f7c10ca and 32778fa for
-the ECO and finish fixes, with the top's floorplan, placement and clock tree run a second time on the
-same files (see the pending row `make_signoff` and the run's record). The top's sign-off figures here
-are from its full run with `--record` at 32778fa, which wrote `runs/signoff.csv`; the partitions'
-sign-off ran at 882d410 and f17ec4b, whose partition files are the same. Every figure that rests on
-the SRAMs' typical-only views is an estimate.
+The figures of f1 come from its own sign-off runs (`signoff run --record`, which wrote
+`runs/signoff.csv`) and checks at 9ea2339. The commits after it change only the documents and two
+scripts that f1 did not run: `flow/lib/cts_repair.tcl` now hangs the SRAM and register-file clock
+pins on the register tree (a trial of the tile to sign-off at 3 threads then missed hold by 2.9 ps at
+FF on three SRAM write-data pins), and `flow/wge_top/eco_clock.tcl` grows only drivers of register
+clock pins. Every figure that rests on the SRAMs' typical-only views is an estimate.
 
 ![Routed top](doc/figures/wge_top_routed.png)
 
 *Routed top (cells and fill; tiles in two rows with the spine between them, the dequantizer in the
-east column, the PLL in the north-east corner), run e1 at commit 32778fa.*
+east column, the PLL in the north-east corner), run f1 at commit 9ea2339.*
 
 ### RTL freeze
 
@@ -134,7 +133,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
 
 `build/` is a work folder and is never committed. A stage's results are kept when the content of its
-inputs is unchanged. `make signoff` was run from a fresh clone in run c1, and run e1 rebuilt every level from a fresh clone stage by stage (see the pending row `make_signoff`).
+inputs is unchanged. Run f1 was one `make -k -j2 signoff` from a fresh clone, in 229 minutes on this machine.
 
 Layout of the repository
 ------------------------
