@@ -21,7 +21,7 @@ cts_inputs = flow/backend.mk $(wildcard flow/lib/cts_*.tcl flow/$(1)/cts_*.tcl c
 	$(if $(filter wge_top,$(1)),flow/lib/clock_latency.tcl)
 route_inputs = flow/backend.mk $(wildcard flow/lib/route_*.tcl flow/$(1)/route_*.tcl)
 finish_inputs = flow/backend.mk $(wildcard flow/lib/finish_*.tcl flow/$(1)/finish_*.tcl)
-abstract_inputs = flow/lib/abstract.tcl
+abstract_inputs = flow/lib/abstract.tcl flow/lib/clock_latency.tcl
 
 .PHONY: synth floorplan place clean test handoff signoff power-sources
 
@@ -86,13 +86,13 @@ gds-wge_top: eco-wge_top
 # parasitics. Each corner's timing model is written in a session of its own.
 abstract-%: gds-%
 	$(call restart,$*,abstract,$(abstract_inputs))
-	@test -f $(call results,$*)/$*_ss.lib -a -f $(call results,$*)/$*.lef || \
+	@test -f $(call results,$*)/$*_ss.lib -a -f $(call results,$*)/$*_ss.clock -a -f $(call results,$*)/$*.lef || \
 		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ss CORNER=WC
 	@test -f $(call results,$*)/$*_ff.lib || \
 		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_ff CORNER=BC
 	@test -f $(call results,$*)/$*_tt.lib || \
 		$(call orfs,$*) run RUN_SCRIPT=flow/lib/abstract.tcl RUN_LOG_NAME_STEM=6_abstract_tt CORNER=TC
-	@ls $(addprefix $(call results,$*)/$*,.lef _ss.lib _tt.lib _ff.lib) > /dev/null
+	@ls $(addprefix $(call results,$*)/$*,.lef _ss.lib _tt.lib _ff.lib _ss.clock) > /dev/null
 
 cells-%:
 	$(call orfs,$*) run RUN_SCRIPT=scripts/count_cells.tcl ODB_FILE=$(call results,$*)/$(or $(STAGE),1_synth).odb COUNT_STAGE=$(or $(STAGE),1_synth)

@@ -122,6 +122,15 @@ set_input_delay {*}$core_reference -min 0 $test_inputs
 set_output_delay {*}$core_reference -max 588 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 
+# scan inputs
+# scan_en is held low in this mode, so every scan flop takes its D input and a value on a scan input is never
+# captured: the setup and hold checks at the SI pins that the scan inputs reach time a value that no register
+# takes. Run f1 timed them at the core clock and read -105.4 ps flat on scan_in[6] into tile 2, whose path the
+# shift mode's hold buffers lengthen. The exception holds only while each scan input reaches SI pins alone and
+# every scan flop's SE follows scan_en without inversion. scripts/scan_isolation.tcl (make
+# check-scan-isolation) proves both on the final netlists of every level.
+set_false_path -from [get_ports {scan_in[*]}]
+
 # register ring
 set ring_reference [at_mean_arrival ring_clk]
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]

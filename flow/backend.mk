@@ -31,6 +31,9 @@ export POST_CTS_TCL ?= flow/lib/cts_repair.tcl
 # Flat timing across the levels reads hold inside a partition a few ps worse
 # than the partition alone, so hold is repaired with 8 ps to spare.
 export HOLD_SLACK_MARGIN = 8
+# SRAM and register file inputs: the constraints' 8 ps of hold uncertainty
+# and 15 more at their clock pins (flow/lib/cts_repair.tcl)
+export MACRO_HOLD_UNCERTAINTY = 23
 export SETUP_SLACK_MARGIN = 10
 
 # routing

@@ -14,10 +14,10 @@ mkdir -p "$results"
 stamp="$results/$stage.inputs"
 
 # The abstract follows the finished layout, and owns the level's LEF and
-# Liberty views.
+# Liberty views, with their clock arrival summaries.
 if [ "$stage" = abstract ]; then
   previous="$results/6.inputs"
-  outputs=$(ls "$results" | grep -E '\.(lef|lib)$' | sort)
+  outputs=$(ls "$results" | grep -E '\.(lef|lib|clock)$' | sort)
 elif [ "$stage" = eco ]; then
   # The top's ECO on the routed database follows the route stage, and its
   # results are the files 5_4_*.

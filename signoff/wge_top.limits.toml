@@ -79,3 +79,7 @@ load_ff = 4.0
 figure = "macs_per_cycle_per_column"
 value = "bench_macs_per_cycle / bench_tile_columns"
 min = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 75510

@@ -11,7 +11,9 @@ set final [open $::env(RESULTS_DIR)/6_final.sdc]
 set sdc $::env(OBJECTS_DIR)/6_abstract.sdc
 set file [open $sdc w]
 foreach line [split [read $final] \n] {
-  if {![string match set_driving_cell* $line]} {
+  # The clock tree stage's added hold uncertainty at the SRAM clock pins
+  # (flow/lib/cts_repair.tcl) is a repair margin, not a constraint.
+  if {![string match set_driving_cell* $line] && ![string match {set_clock_uncertainty*get_pins*} $line]} {
     puts $file $line
   }
 }
@@ -28,6 +30,32 @@ set_clock_latency -source 0 [all_clocks]
 # Only one corner's libraries are loaded in a session. With several, the
 # fast model takes the slow corner's delays.
 set corner [dict get {WC ss BC ff TC tt} $::env(CORNER)]
+
+# clock arrivals inside the partition
+# The model's clock_tree_path arcs give the earliest and latest sink, and
+# the earliest is a clock gate's enable check. The top balances each
+# partition by the mean arrival at its register and SRAM clock pins, which
+# goes to a file of its own beside the model.
+source flow/lib/clock_latency.tcl
+sta::worst_slack_cmd max
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  set latency [clock_latency $pin core_clk]
+  if {$latency ne ""} {
+    lappend arrivals $latency
+  }
+}
+if {![llength $arrivals]} {
+  utl::error FLW 3 "no register clock pin of $::env(DESIGN_NAME) has a clock arrival"
+}
+set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $file "# register and SRAM clock pins: arrival from the clk port (ps), written by flow/lib/abstract.tcl"
+puts $file [format "sinks %d mean %.1f min %.1f max %.1f" [llength $arrivals] [mean $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $file
+utl::report [format "abstract: %d register and SRAM clock pins at %.1f to %.1f ps, mean %.1f" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
 # The abstract obstructs every layer that the level occupies. A partition's

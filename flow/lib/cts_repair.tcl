@@ -90,6 +90,23 @@ if {$::env(LEVEL_SHIFT_SDC) ne ""} {
 # functional mode at both corners
 # Later stages read the constraints written after this step.
 read_mode_constraints $::env(LEVEL_SDC) 1
+
+# hold margin at the SRAM inputs
+# On the register tree the SRAM clock pins arrive with the registers, and
+# the write data, address and enables that the registers launch reach them
+# with little to spare. A trial of the tile at 3 threads repaired them to
+# +8.0 ps at the global route stage, and sign-off read -2.9 ps at FF on
+# three error SRAM write data pins, 10.9 ps less. Their clock pins take a
+# hold uncertainty of MACRO_HOLD_UNCERTAINTY here, which the written
+# constraints carry to the global route stage's repair; the abstract leaves
+# it out of the partition's model.
+if {[llength $::macro_clocks] && [env_var_exists_and_non_empty MACRO_HOLD_UNCERTAINTY]} {
+  foreach entry $::macro_clocks {
+    lassign $entry inst_name mterm
+    set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) [get_pins $inst_name/[$mterm getName]]
+  }
+  utl::report "hold uncertainty $::env(MACRO_HOLD_UNCERTAINTY) ps at [llength $::macro_clocks] SRAM clock pins"
+}
 if {[catch {repair_timing_helper} message]} {
   utl::warn FLW 10 "timing repair stopped: $message"
 }

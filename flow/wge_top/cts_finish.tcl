@@ -91,13 +91,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # insertion inside each partition, from its slow view
+# Each partition is timed by the mean arrival at its register and SRAM
+# clock pins, which flow/lib/abstract.tcl writes beside the view. The view's
+# max_clock_tree_path is its latest sink, and a tree aimed at that left the
+# top's registers 20 to 43 ps after the partitions' means (run e1).
 proc view_insertion {master} {
   foreach file $::env(SLOW_LIB_FILES) {
     if {[file tail $file] eq "${master}_ss.lib"} {
-      set text [read [open $file]]
-      set clock [string range $text [string first {pin("clk")} $text] end]
-      set path [string range $clock [string first max_clock_tree_path $clock] end]
-      regexp {cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $path -> value
+      set summary [file rootname $file].clock
+      if {![file exists $summary]} {
+        utl::error FLW 5 "no clock arrival summary $summary beside the slow view of $master"
+      }
+      set text [read [open $summary]]
+      if {![regexp {mean ([0-9.]+)} $text -> value]} {
+        utl::error FLW 5 "no mean arrival in $summary"
+      }
       return $value
     }
   }

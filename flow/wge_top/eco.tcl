@@ -102,6 +102,16 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pe
 hold_report "functional mode after its repair"
 utl::report [format "functional mode: worst setup slack %.1f ps" [worst_slack -max]]
 
+# slew and capacitance, with a margin for the routing that follows
+# Every net is routed again below, and no repair comes after that. In run
+# f1 the new routes left one flop's D at 343.2 ps of slew at SS (limit 320),
+# on a net that a BUFx2 drives across 103 um (run e1, net2428). Drivers
+# whose slew or load reads within 20% of its limit on the routed
+# parasitics are repaired here (clock nets are left to eco_clock.tcl).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+utl::report [format "functional mode after the slew repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
+
 # placement
 # Cells that were there before stay where they are, unless grown; the
 # legalizer moves only new and grown cells (hold buffers over a partition
