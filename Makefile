@@ -130,12 +130,13 @@ power-sources: floorplan-wge_top
 	grep -v '^#' $(call results,wge_top)/power_sources.toml > build/power_sources.drawn
 	cmp build/power_sources.committed build/power_sources.drawn
 
-checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop ir-spread ir-spread-planted
+checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop ir-spread ir-spread-planted \
+	scan-isolation scan-isolation-planted
 .PHONY: checks $(addprefix check-,$(checks))
 checks: $(addprefix check-,$(checks))
 
 check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-pll-halo-planted check-area-report check-vdda-drop \
-	check-ir-spread check-ir-spread-planted: gds-wge_top
+	check-ir-spread check-ir-spread-planted check-scan-isolation check-scan-isolation-planted: gds-wge_top
 
 check-scan-shift:
 	scripts/scan_shift.sh
@@ -170,6 +171,24 @@ check-ir-spread:
 check-ir-spread-planted:
 	IR_PLANT=1 $(ir_spread); test $$? -eq 1
 	grep -q '^FAIL ir_spread_planted: worst drop' build/checks/ir_spread_planted.rpt
+
+# The functional mode's false path from the scan inputs, proved on the final
+# netlists of every level linked as one design (scripts/scan_isolation.tcl).
+scan_isolation = FLAT_CELL_LIBS="$$($(call orfs,wge_top) print-WC_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^WC_NLDM_LIB_FILES: //p')" \
+	timeout 900 sta -no_init -no_splash -exit -threads 1 scripts/scan_isolation.tcl
+scan_isolation_planted = $(or $(CHECK_OUT),build/checks)/scan_isolation_planted.rpt
+
+check-scan-isolation:
+	$(scan_isolation)
+
+# A D pin on a scan input's net, an inverter on one SE pin and D and SI
+# swapped in one master's next state must each be reported (exit 1, not a
+# stop).
+check-scan-isolation-planted:
+	SCAN_ISOLATION_PLANT=1 $(scan_isolation); test $$? -eq 1
+	grep -q '^fault: scan_in\[0\] reaches .*/D (' $(scan_isolation_planted)
+	grep -q '^fault: u_tile1/.*/SE is driven by u_tile1/scan_isolation_inverter/Y' $(scan_isolation_planted)
+	grep -q '^fault: SDFH[^:]*: the next state with SE = 0 is not D alone' $(scan_isolation_planted)
 
 signoff: signoff-wge_top checks
 
