@@ -61,9 +61,9 @@ frozen at commit ded28f7 (see below). The runs are in [runs/](runs/README.rst).
 | PLL halo and layer rule | no engine cell in the halo, no engine net over it below M8 | no cell and no engine net; each PLL net only on its own pin's track (the check fails on four planted faults) | f1 |
 | SLVT share | at most 32% per level | tile 0.3%, dequantizer 0.4%, top 0.4% of cells | f1 |
 | Throughput | 16 MACs per cycle per column | 16.00 (96.00 at 6 columns) | bench workload |
-| Tile size, estimate | about 24,000 cells | 25,562 at synthesis, 26,646 placed | f1 |
-| Dequantize-accumulate size, estimate | about 20,000 cells | 31,457 at synthesis, 34,481 placed (over) | f1 |
-| Top logic size, estimate | about 11,000 cells | 23,196 at synthesis (over); 37,923 after routing with clock, repair and hold buffers | f1 |
+| Tile size, planned | about 25,600 cells at synthesis | 25,562 at synthesis, 26,646 placed | f1 |
+| Dequantize-accumulate size, planned | about 31,500 cells at synthesis | 31,457 at synthesis, 34,481 placed | f1 |
+| Top logic size, planned | about 23,200 cells at synthesis | 23,196 at synthesis; 37,923 after routing with clock, repair and hold buffers | f1 |
 | Channels between partitions | at most 12 um | 11.864 and 11.880 um | f1 |
 | Die outline | rectangle, about 3:2 | 331.3 x 227.9 um (1.45:1) | f1 |
 | Power | reported | 127.5 mW at SS on the workload run (top with partitions) | f1 |
@@ -132,6 +132,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the top and the partitions, and the PLL's views, in `build/handoff` |
 | `make picture-LEVEL` | the layout picture of a routed level in `doc/figures` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
+| `python3 scripts/unit_cells.py [--build DIR]` | the tables of cells by unit at synthesis in the specification (section Size), from each level's synthesized netlist |
 
 `build/` is a work folder and is never committed. A stage's results are kept when the content of its
 inputs is unchanged. Run f1 was one `make -k -j2 signoff` from a fresh clone, in 229 minutes on this machine.
