@@ -130,13 +130,14 @@ power-sources: floorplan-wge_top
 	grep -v '^#' $(call results,wge_top)/power_sources.toml > build/power_sources.drawn
 	cmp build/power_sources.committed build/power_sources.drawn
 
-checks = scan-shift four-state flat-timing clock-latency pll-halo pll-halo-planted area-report vdda-drop ir-spread ir-spread-planted \
-	scan-isolation scan-isolation-planted
+checks = scan-shift four-state flat-timing flat-timing-planted clock-latency clock-latency-planted pll-halo pll-halo-planted \
+	area-report vdda-drop ir-spread ir-spread-planted scan-isolation scan-isolation-planted
 .PHONY: checks $(addprefix check-,$(checks))
 checks: $(addprefix check-,$(checks))
 
-check-scan-shift check-flat-timing check-clock-latency check-pll-halo check-pll-halo-planted check-area-report check-vdda-drop \
-	check-ir-spread check-ir-spread-planted check-scan-isolation check-scan-isolation-planted: gds-wge_top
+check-scan-shift check-flat-timing check-flat-timing-planted check-clock-latency check-clock-latency-planted check-pll-halo \
+	check-pll-halo-planted check-area-report check-vdda-drop check-ir-spread check-ir-spread-planted check-scan-isolation \
+	check-scan-isolation-planted: gds-wge_top
 
 check-scan-shift:
 	scripts/scan_shift.sh
@@ -149,6 +150,18 @@ check-flat-timing:
 
 check-clock-latency:
 	scripts/clock_latency.sh
+
+# One shift-mode session of each flat check again, with the clock pins of a
+# flop and an SRAM disconnected, must count exactly those two as unclocked
+# and fail (exit 1, not a stop).
+flat_planted = FLAT_PLANT=1 FLAT_MODE=shift FLAT_CORNER=SS SIGNOFF_CORNER=SS CHECK_OUT=build/checks/planted \
+	FLAT_CELL_LIBS="$$($(call orfs,wge_top) print-WC_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^WC_NLDM_LIB_FILES: //p')" \
+	sta -no_init -no_splash -exit -threads 1
+
+check-flat-timing-planted check-clock-latency-planted: check-%-planted:
+	rm -f build/checks/planted/$(subst -,_,$*)/shift.SS.rpt
+	$(flat_planted) scripts/$(subst -,_,$*).tcl; test $$? -eq 1
+	grep -q '^  without an arrival of test_clk: 2 register clock pins' build/checks/planted/$(subst -,_,$*)/shift.SS.rpt
 
 check-pll-halo check-area-report check-vdda-drop: check-%:
 	openroad -no_init -threads 2 -exit scripts/$(subst -,_,$*).tcl

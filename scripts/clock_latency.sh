@@ -7,7 +7,7 @@ export FLOW_HOME
 check_out=${CHECK_OUT:-build/checks}
 out=$check_out/clock_latency
 mkdir -p "$out" || exit 1
-rm -f "$out"/summary.txt "$out"/*.rows "$out"/*.rpt "$out"/*.sinks "$out"/*.log "$out"/*.status
+rm -f "$out"/summary.txt "$out"/*.rows "$out"/*.coverage "$out"/*.rpt "$out"/*.sinks "$out"/*.log "$out"/*.status
 
 # cell libraries as the flow reads them
 flow_libraries() {
@@ -63,6 +63,19 @@ summary=$out/summary.txt
     for corner in SS FF; do
       if [ -s "$out/$mode.$corner.rows" ]; then
         cat "$out/$mode.$corner.rows"
+      else
+        printf '%-6s %-6s no result (%s)\n' $mode $corner "$out/$mode.$corner.log"
+      fi
+    done
+  done
+  echo
+  echo "Clock sinks without an arrival of the mode's clocks"
+  echo
+  printf '%-6s %-6s %-18s %9s %11s %9s %11s\n' mode corner clocks registers unclocked gates unclocked
+  for mode in func shift; do
+    for corner in SS FF; do
+      if [ -s "$out/$mode.$corner.coverage" ]; then
+        cat "$out/$mode.$corner.coverage"
       else
         printf '%-6s %-6s no result (%s)\n' $mode $corner "$out/$mode.$corner.log"
       fi

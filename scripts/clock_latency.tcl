@@ -4,6 +4,7 @@ set failures {}
 if {[llength $unannotated_drivers] > $unannotated_limit} {
   lappend failures "[llength $unannotated_drivers] unannotated drivers, more than $unannotated_limit"
 }
+lappend failures {*}[coverage_failures]
 
 # limits
 # An option may tighten the specification's caps, never loosen them.
@@ -32,30 +33,6 @@ foreach clock [concat $judged_clocks $reported_clocks] {
   set roots($clock) $root
 }
 
-# sinks
-# Every register clock pin, and the clock pins of every SRAM. The write clock of the register file has only
-# checks and no clock-to-output arc, so the timer does not list it among the registers. The PLL's reference
-# input is listed there but is no sink of the tree.
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] ne "npu_pll"} {
-    dict set sinks [get_full_name $pin] $pin
-  }
-}
-set memories [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *]
-foreach memory $memories {
-  set found 0
-  foreach pin [get_pins -of_objects $memory] {
-    if {[get_property $pin name] in {clk rclk wclk}} {
-      dict set sinks [get_full_name $pin] $pin
-      incr found
-    }
-  }
-  if {!$found} {
-    lappend failures "[get_full_name $memory] has no clock pin"
-  }
-}
-
 # The active edge of a sink is the clock edge of its clock-to-output arc or of its setup check.
 proc active_edge {pin} {
   set key [get_property [get_property [$pin instance] liberty_cell] name]/[get_property $pin name]
@@ -69,28 +46,6 @@ proc active_edge {pin} {
     }
   }
   return $::active_edges($key)
-}
-
-# The early or the late arrival of one edge at a pin, with its clock and the source edge that it comes from,
-# read from the tags of the pin's clock paths. A list of clocks limits the search to them.
-proc clock_arrival {pin edge side {clocks {}}} {
-  set found {}
-  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} {
-      continue
-    }
-    if {[llength $clocks] && $clock ni $clocks} {
-      continue
-    }
-    set time [sta::time_sta_ui [$path arrival]]
-    if {![llength $found] || ($side eq "max" ? $time > [lindex $found 2] : $time < [lindex $found 2])} {
-      set found [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $time]
-    }
-  }
-  $paths finish
-  return $found
 }
 
 # Insertion delay counts from the clock's source pin, so that neither source latency nor the edge time enters.
@@ -117,11 +72,17 @@ proc insertion {pin edge} {
   return [list $clock [expr {($early + $late) / 2.0}] $late]
 }
 
-sta::find_timing
 set measured {}
 set missing_arrival {}
 set other_clocks {}
+set counted {}
+foreach name $unclocked_sinks {
+  dict set counted $name 1
+}
 dict for {name pin} $sinks {
+  if {[dict exists $counted $name]} {
+    continue
+  }
   set edge [active_edge $pin]
   set result [expr {$edge eq "" ? {} : [insertion $pin $edge]}]
   if {![llength $result]} {
@@ -138,7 +99,7 @@ dict for {name pin} $sinks {
   dict lappend measured $clock [list $name $level $delay $late]
 }
 if {[llength $missing_arrival]} {
-  lappend failures "[llength $missing_arrival] sinks without a clock arrival"
+  lappend failures "[llength $missing_arrival] clocked sinks without an insertion on their active edge"
 }
 dict for {clock names} $other_clocks {
   if {$clock ni $reported_clocks} {
@@ -162,7 +123,7 @@ proc statistics_row {label records} {
 
 set rows {}
 set details [list "$mode $corner" {*}[lmap note [session_notes] {string cat "  " $note}]]
-lappend details "  sinks: [dict size $sinks] ([llength $memories] SRAMs)"
+lappend details {*}[coverage_lines]
 foreach clock [concat $judged_clocks $reported_clocks] {
   set judged [expr {$clock in $judged_clocks}]
   set root_name [get_full_name $roots($clock)]
@@ -248,7 +209,9 @@ if {[llength $failures]} {
 } else {
   lappend details "" "  PASS"
 }
-lappend details {*}[listing "sinks without a clock arrival" $missing_arrival]
+lappend details {*}[listing "register clock pins without an arrival of the mode's clocks" $unclocked_sinks]
+lappend details {*}[listing "clock gates without an arrival of the mode's clocks" $unclocked_gates]
+lappend details {*}[listing "clocked sinks without an insertion on their active edge" $missing_arrival]
 dict for {clock names} $other_clocks {
   lappend details {*}[listing "sinks on $clock" $names]
 }
@@ -259,6 +222,9 @@ file mkdir $out
 set stem [file join $out $mode.$corner]
 set channel [open $stem.rows w]
 puts $channel [join $rows \n]
+close $channel
+set channel [open $stem.coverage w]
+puts $channel [coverage_row]
 close $channel
 set channel [open $stem.rpt w]
 puts $channel [join $details \n]

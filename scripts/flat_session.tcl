@@ -56,6 +56,62 @@ if {[llength $missing]} {
   error "missing inputs: [join $missing {, }]"
 }
 
+# clock gates held open
+# The session reads a copy of each library in which a clock gate held open by SE passes the clock, as the cell
+# does. The falling CLK to GCLK arc has the condition (ENA) + (!ENA * SE), which is true whenever SE is 1, and
+# a true condition makes the timer disable the unconditional arc between the same pins, the only one that
+# rises, so the condition is removed. GCLK's state function is replaced by CLK & (ENA + SE), because the
+# timer's constant propagation otherwise takes GCLK as 0 when ENA is constant 0 whatever SE is, which in
+# shift mode stops the core clock at the lock gate. Delays and checks stay the library's.
+proc open_gate_library {path} {
+  set channel [open $path]
+  if {[string match *.gz $path]} {
+    zlib push gunzip $channel
+  }
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  if {!$gates} {
+    return $path
+  }
+
+  set lines {}
+  set falling 0
+  set conditions 0
+  set functions 0
+  foreach line [split $text \n] {
+    set statement [string trim $line]
+    if {$falling && $statement eq {when : "(ENA) + (!ENA * SE)";}} {
+      incr conditions
+      set falling 0
+      continue
+    }
+    set falling [regexp {^timing_type\s*:\s*combinational_fall\s*;} $statement]
+    if {$statement eq {state_function : "CLK & IQ";}} {
+      regsub {state_function.*} $line {function : "CLK \& (ENA + SE)";} line
+      incr functions
+    }
+    lappend lines $line
+  }
+  if {$conditions != $gates || $functions != $gates} {
+    error "$path holds $gates clock gates, but $conditions open-gate arc conditions and $functions GCLK state\
+      functions"
+  }
+  incr ::open_gate_cells $gates
+
+  set folder [file join $::check_out flat_liberty]
+  file mkdir $folder
+  set copy [file join $folder [regsub {\.gz$} [file tail $path] {}]]
+  set channel [open $copy.[pid] w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  file rename -force $copy.[pid] $copy
+  return $copy
+}
+
+set open_gate_cells 0
+set cell_libraries [lmap library $cell_libraries {open_gate_library $library}]
+
 # libraries
 # The standard cells are read first, so that the session's units are theirs (ps, fF). The SRAM views are
 # typical only.
@@ -167,6 +223,120 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# clock sinks
+# Every register clock pin, and the clock pins of every SRAM. The write clock of the register file has only
+# checks and no clock-to-output arc, so the timer does not list it among the registers. The PLL's reference
+# input is listed there but is no sink of the tree. Clock gates are counted apart from the registers.
+set gate_cells [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set gate_pins [lmap gate $gate_cells {get_pins [get_full_name $gate]/CLK}]
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [$pin instance] ref_name]
+  if {$cell ne "npu_pll" && ![string match ICG* $cell]} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram* || ref_name =~ fakeregfile*" *]
+set memories_without_clock {}
+foreach memory $memories {
+  set found 0
+  foreach pin [get_pins -of_objects $memory] {
+    if {[get_property $pin name] in {clk rclk wclk}} {
+      dict set sinks [get_full_name $pin] $pin
+      incr found
+    }
+  }
+  if {!$found} {
+    lappend memories_without_clock [get_full_name $memory]
+  }
+}
+
+# planted fault
+# FLAT_PLANT=1 disconnects the clock pins of one flop and one SRAM, which the session must report as
+# unclocked.
+set planted {}
+if {[setting FLAT_PLANT 0] eq "1"} {
+  set flop [lindex [lsort [lsearch -all -inline -glob [dict keys $sinks] */CLK]] 0]
+  set memory [lindex [lsort [lsearch -all -inline -glob [dict keys $sinks] */clk]] 0]
+  foreach name [list $flop $memory] {
+    set pin [get_pins $name]
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $pin
+    lappend planted $name
+  }
+}
+
+# mode clocks
+set mode_clocks [dict get {func {core_clk ring_clk} shift {test_clk}} $mode]
+
+# The early or the late arrival of one edge at a pin, with its clock and the source edge that it comes from,
+# read from the tags of the pin's clock paths. A list of clocks limits the search to them.
+proc clock_arrival {pin edge side {clocks {}}} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} {
+      continue
+    }
+    if {[llength $clocks] && $clock ni $clocks} {
+      continue
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![llength $found] || ($side eq "max" ? $time > [lindex $found 2] : $time < [lindex $found 2])} {
+      set found [list $clock [expr {$mark eq "^" ? "rise" : "fall"}] $time]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# A sink is clocked when both its edges arrive from the mode's clocks. A register that either edge misses is
+# never checked, which must not pass unnoticed.
+proc unclocked {pins} {
+  set names {}
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      if {![llength [clock_arrival $pin $edge max $::mode_clocks]]} {
+        lappend names [get_full_name $pin]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+sta::find_timing
+set unclocked_sinks [unclocked [dict values $sinks]]
+set unclocked_gates [unclocked $gate_pins]
+
+proc coverage_failures {} {
+  set failures {}
+  if {[llength $::memories_without_clock]} {
+    lappend failures "[llength $::memories_without_clock] SRAMs without a clock pin"
+  }
+  if {[llength $::unclocked_sinks]} {
+    lappend failures "[llength $::unclocked_sinks] register clock pins without an arrival of\
+      [join $::mode_clocks { or }]"
+  }
+  return $failures
+}
+
+proc coverage_row {} {
+  format "%-6s %-6s %-18s %9d %11d %9d %11d" $::mode $::corner [join $::mode_clocks ,] [dict size $::sinks] \
+    [llength $::unclocked_sinks] [llength $::gate_pins] [llength $::unclocked_gates]
+}
+
+proc coverage_lines {} {
+  set lines [list [format "  clock sinks: %d register clock pins (%d SRAMs), %d clock gates" [dict size $::sinks] \
+    [llength $::memories] [llength $::gate_pins]]]
+  lappend lines [format "  without an arrival of %s: %d register clock pins, %d clock gates" \
+    [join $::mode_clocks { or }] [llength $::unclocked_sinks] [llength $::unclocked_gates]]
+  if {[llength $::planted]} {
+    lappend lines "  planted: clock pins disconnected at [join $::planted {, }]"
+  }
+  return $lines
+}
+
 proc session_notes {} {
   set notes [list "netlists: [join $::netlists {, }]"]
   set copies [lmap partition $::partitions {
@@ -182,6 +352,7 @@ proc session_notes {} {
       [llength $::unannotated_drivers] $::unannotated_limit $::unloaded_count]
   }
   lappend notes "SRAM arcs come from typical-only views"
+  lappend notes "clock gates: $::open_gate_cells cells read with the open gate's arcs and function (SE passes the clock)"
   return $notes
 }
 

@@ -4,6 +4,7 @@ set failures {}
 if {[llength $unannotated_drivers] > $unannotated_limit} {
   lappend failures "[llength $unannotated_drivers] unannotated drivers, more than $unannotated_limit"
 }
+lappend failures {*}[coverage_failures]
 
 proc path_class {start end} {
   set from [owner_of $start]
@@ -32,31 +33,12 @@ proc slack_text {value} {
   return [format %.1f $value]
 }
 
-# A register that either clock edge does not reach is never checked, which must not pass unnoticed. The PLL's
-# reference input is listed among the register clock pins but belongs to no tree.
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] eq "npu_pll"} {
-    continue
-  }
-  foreach edge {rise fall} {
-    set arrival [get_property $pin arrival_max_$edge]
-    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-      lappend unclocked "[get_full_name $pin] ($edge)"
-      break
-    }
-  }
-}
-if {[llength $unclocked]} {
-  lappend failures "[llength $unclocked] register clock pins without a clock arrival"
-}
-
 # Every violating endpoint is classified, and at least FLAT_PATH_SEARCH of the worst, so that a class without
 # violations still shows its worst paths.
 set path_search [setting FLAT_PATH_SEARCH 5000]
 set classes {crossing inside top}
 set rows {}
-set details [list "$mode $corner" {*}[lmap note [session_notes] {string cat "  " $note}]]
+set details [list "$mode $corner" {*}[lmap note [session_notes] {string cat "  " $note}] {*}[coverage_lines]]
 
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
@@ -119,7 +101,8 @@ if {[llength $failures]} {
 } else {
   lappend details "" "  PASS"
 }
-lappend details {*}[listing "register clock pins without a clock arrival" $unclocked]
+lappend details {*}[listing "register clock pins without an arrival of the mode's clocks" $unclocked_sinks]
+lappend details {*}[listing "clock gates without an arrival of the mode's clocks" $unclocked_gates]
 lappend details {*}[listing "unannotated drivers" [lmap driver $unannotated_drivers {join $driver {  }}]]
 
 set out [file join $check_out flat_timing]
@@ -127,6 +110,9 @@ file mkdir $out
 set stem [file join $out $mode.$corner]
 set channel [open $stem.rows w]
 puts $channel [join $rows \n]
+close $channel
+set channel [open $stem.coverage w]
+puts $channel [coverage_row]
 close $channel
 set channel [open $stem.rpt w]
 puts $channel [join $details \n]
