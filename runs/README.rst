@@ -2,6 +2,8 @@ Runs
 ====
 
 Every run of the flow that decided something is listed here, with its record.
+Runs of the project's checks alone on a run's databases have records of their
+own: `flat checks in shift mode <flat_shift_clocking.rst>`_ (f1).
 Slack is setup slack at the SS corner (0.63 V, 100 C) with 5% OCV, 10% on the
 typical-only SRAM views and 35 ps of setup uncertainty, at 1.176 ns. Clocks are
 ideal until the clock tree stage. Hold is not judged before the clock tree;

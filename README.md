@@ -39,7 +39,9 @@ Missed at the top, from the sign-off of f1:
 
 Flat across the levels (the project's checks), setup misses by 105.4 ps at SS on two scan-input paths
 into tile 2 (in func mode, timed at the core clock), and hold by 4.8 ps at FF on 19 endpoints.
-Shift-mode flat figures cover only the registers outside gated groups (pending row `top_flat_shift`).
+In shift mode the flat checks clock every register and SRAM through the open clock gates, and on
+f1's databases hold misses by 49.8 ps at SS (38 endpoints) and 55.3 ps at FF (140), all between
+registers of the top.
 The core clock reaches its sinks at 467.0 to 703.0 ps from the PLL output at SS (mean 577.3 ps, cap
 595 ps) with 236.1 ps of skew (100 ps allowed), so R14 is missed. The causes were traced in f1's
 record: the tiles' SRAMs hang on the clock gates' tree, late gated groups and a long clock net at
@@ -52,8 +54,8 @@ frozen at commit ded28f7 (see below). The runs are in [runs/](runs/README.rst).
 | Target (the specification's) | Required | Measured | Run |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | setup slack >= 0 | tile +98.1 ps, dequantizer +63.2 ps; top +1.7 ps (sign-off, both modes, every corner); -105.4 ps flat across the levels on two scan-input paths into tile 2 (miss) | f1 |
-| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -0.4 ps (FF, func, 1 endpoint) at sign-off, shift mode met; -4.8 ps flat (FF, func) | f1 |
-| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 467.0 to 703.0 ps at SS, mean 577.3 (miss); test_clk 601.4 ps on the sinks that the timer clocks (miss) | f1 |
+| Hold at SS, TT and FF | >= 0 | tile +4.9 ps, dequantizer +3.5 ps (FF); top -0.4 ps (FF, func, 1 endpoint) at sign-off, shift mode met; -4.8 ps flat (FF, func), -55.3 ps flat (FF, shift) | f1 |
+| Clock insertion from the PLL output, both modes | at most 595 ps | partitions 254 and 256 ps inside; flat core clock 467.0 to 703.0 ps at SS, mean 577.3 (miss); test_clk 510.9 to 747.0 ps at SS over every sink, mean 620.9 (miss) | f1 |
 | Clock skew over every flop and SRAM clock pin | at most 100 ps | partitions 42.9 and 47.3 ps over their registers, 117.7 ps in a tile with its SRAMs (miss); flat 236.1 ps at SS, 149.4 ps at FF (miss) | f1 |
 | clk_out delay from the PLL output (hand-off figure) | stated | 177.3 ps at SS, 91.9 ps at FF (flat) | f1 |
 | Static IR drop | 0.3% partition, 1.7% top | tile 0.22%, dequantizer 0.17%; top 2.03% on VSS in sign-off (open: a tool item, see above), 1.46% on VSS and 0.83% on VDD by the project's check | f1 |
