@@ -105,15 +105,21 @@ picture-placed-%: place-%
 picture-%: gds-%
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(call results,$*)/6_final.odb doc/figures/$*_routed.png $(call layout_lefs,$*)
 
-# hand-off views of the engine for chip integration
-handoff = build/handoff
-handoff: abstract-wge_top
-	rm -rf $(handoff) && mkdir -p $(handoff)/wge_tile $(handoff)/wge_dequant $(handoff)/npu_pll
-	cp $(addprefix $(call results,wge_top)/,6_final.gds 6_final.v 6_final.spef 6_final.sdc wge_top.lef wge_top_ss.lib wge_top_tt.lib wge_top_ff.lib) $(handoff)
-	cp constraints/wge_top.func.sdc constraints/wge_top.shift.sdc $(handoff)
-	$(foreach level,$(PARTITIONS),cp $(addprefix $(call results,$(level))/,6_final.gds 6_final.v 6_final.spef 6_final.sdc $(level).lef $(level)_ss.lib $(level)_tt.lib $(level)_ff.lib) $(handoff)/$(level);)
-	cp ip/npu_pll/npu_pll.lef ip/npu_pll/npu_pll_ss.lib ip/npu_pll/npu_pll_tt.lib ip/npu_pll/npu_pll_ff.lib ip/npu_pll/npu_pll.v $(handoff)/npu_pll
-	cd $(handoff) && find . -type f | sort | xargs sha256sum > manifest.sha256
+# Hand-off views for chip integration, taken from the results that sign-off
+# read. The target builds nothing of the flow, since a rebuild would give
+# views that were never signed off. check-handoff compares every view with
+# the file that sign-off read, or with the flow's result where sign-off read
+# none, and the planted twin must report a partition LEF changed in a copy.
+.PHONY: check-handoff check-handoff-planted
+handoff:
+	scripts/handoff.sh
+
+check-handoff:
+	python3 scripts/handoff_compare.py
+
+check-handoff-planted:
+	HANDOFF_PLANT=1 python3 scripts/handoff_compare.py; test $$? -eq 1
+	grep -q '^FAIL wge_tile/wge_tile.lef: sha256' build/checks/handoff_planted.rpt
 
 # sign-off of every level, then the project's own checks
 signoff-wge_top: $(addprefix signoff-,$(PARTITIONS))
