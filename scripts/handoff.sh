@@ -78,7 +78,8 @@ done
 } > "$out/wge_top/clk_out_delay.csv"
 {
   echo "# inputs of clk_out_delay.csv, one OpenROAD session for each corner (scripts/clock_out_delay.tcl)"
-  sha256sum "$odb" "$out/wge_top/wge_top.spef" "$out/wge_top/wge_top.func.sdc"
+  sha256sum "$odb"
+  (cd "$out" && sha256sum wge_top/wge_top.spef wge_top/wge_top.func.sdc)
 } > "$out/wge_top/clk_out_delay.inputs"
 python3 scripts/handoff_sdc.py interface "$out"
 

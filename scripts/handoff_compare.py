@@ -229,7 +229,7 @@ def clock_table(comparison):
     odb = f"{results('wge_top')}/6_final.odb"
     expected = {odb: comparison.reports.get("wge_top", {}).get("inputs", {}).get(odb)}
     for handed in ("wge_top/wge_top.spef", "wge_top/wge_top.func.sdc"):
-        expected[str(comparison.out / handed)] = sha(comparison.out / handed) if (comparison.out / handed).exists() else None
+        expected[handed] = sha(comparison.out / handed) if (comparison.out / handed).exists() else None
     listed = {}
     for line in inputs.read_text().splitlines():
         if line and not line.startswith("#"):
