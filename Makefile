@@ -70,7 +70,7 @@ gds-%: route-%
 # drivers sized against clock slew at TT, then hold repaired in both modes
 # with the parasitics extracted from the routing, and the changed nets
 # routed again. Its result replaces the route stage's database for the finish.
-eco_inputs = $(wildcard flow/wge_top/eco*.tcl) flow/wge_top/cts_hold_legalize.tcl
+eco_inputs = $(wildcard flow/wge_top/eco*.tcl) flow/wge_top/cts_hold_legalize.tcl flow/lib/open_gate.tcl
 eco_results = $(call results,wge_top)
 eco-wge_top: route-wge_top
 	$(call restart,wge_top,eco,$(eco_inputs))

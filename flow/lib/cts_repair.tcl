@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # Each pin joins the leaf net, of the tree built from its own clock net,
 # whose driver is nearest, so it is clocked with the registers around it.
+set macro_buffers {}
 foreach entry $::macro_clocks {
   lassign $entry inst_name mterm net_name
   set inst [$block findInst $inst_name]
@@ -40,9 +41,47 @@ foreach entry $::macro_clocks {
     # no tree below this net, which then drives the pin alone
     set nearest [$block findNet $net_name]
   }
-  [$inst findITerm [$mterm getName]] connect $nearest
+  # A macro clock pin loads a leaf like several registers: in the
+  # dequantizer a leaf with a register file's two clock pins and 14 flops
+  # read 65.1 ps of slew at TT against 60. The pin is driven by a buffer of
+  # its own, of the leaf driver's size and fed from the same net, so it
+  # keeps the leaf's depth.
+  set leaf_driver {}
+  foreach iterm [$nearest getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  set pin [$inst findITerm [$mterm getName]]
+  if {$leaf_driver ne ""} {
+    foreach iterm [$leaf_driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    $pin connect $parent
+    lappend ::macro_buffers [list $inst_name [$mterm getName] [[$leaf_driver getMaster] getName] $pin_x $pin_y]
+  } else {
+    $pin connect $nearest
+  }
   utl::report [format "%s/%s on %s, %.1f um from its driver" $inst_name [$mterm getName] [$nearest getName] \
     [expr {$nearest_distance eq "" ? 0.0 : $nearest_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# buffers at the macro clock pins
+# Parasitics are estimated after the pins move and before the buffers go
+# in, since the resizer stops on a netlist changed behind its estimate
+# (EST-0104).
+if {[llength $::macro_buffers]} {
+  estimate_parasitics -placement
+  set dbu [$block getDbUnitsPerMicron]
+  foreach entry $::macro_buffers {
+    lassign $entry inst_name pin_name master pin_x pin_y
+    insert_buffer -buffer_cell $master -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name [string map {/ _ [ _ ] _ . _ \\ {}} $inst_name]_${pin_name}_buffer
+  }
+  utl::report "macro clock pins with buffers of their own: [llength $::macro_buffers]"
 }
 
 # Port delays were set before the tree against the ideal clock. Deleting

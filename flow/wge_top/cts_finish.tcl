@@ -6,12 +6,12 @@ lassign $::forwarded_clock buffer pin root_name
 set root_net [$block findNet $root_name]
 [[$block findInst $buffer] findITerm $pin] connect $root_net
 
-# clock gates up their branch
-# The tree builder clocks a gate like a register, at the end of a branch,
-# and then builds two or three levels below it, so gated registers arrive
-# after the free ones. A gate whose branch has a buffer within 25 um one or
-# two levels up moves its clock pin onto that buffer's input net. A longer
-# reach gave the gate an unbuffered long wire and made it later.
+# lock gate on the clock mux
+# The tree builder clocks the lock gate and the lock qualifier's flops, with
+# a dummy load, through two BUFx12 levels on the mux output, 55 ps at SS in
+# front of every sink in run f1. The lock gate and the flops go back onto
+# the mux output, and the buffers and dummy loads are removed; leaf
+# balancing below delays the flops to the target.
 proc net_driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -20,6 +20,62 @@ proc net_driver_iterm {net} {
   }
   return {}
 }
+set lock_clock [[$block findInst u_clocking/u_lock_gate/u_icg] findITerm CLK]
+set mux_net [$lock_clock getNet]
+set root_buffers {}
+while {1} {
+  set driver [net_driver_iterm $mux_net]
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  lappend root_buffers [$driver getInst]
+  set mux_net [[cell_input [$driver getInst]] getNet]
+}
+set moved 0
+set dummy_loads {}
+set pending $root_buffers
+while {[llength $pending]} {
+  set buffer [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set output [net_driver_iterm [[$buffer findITerm Y] getNet]]
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match BUF* [[$load getMaster] getName]] && [string match clkbuf_* [$load getName]]} {
+      if {$load ni $root_buffers} {
+        lappend root_buffers $load
+        lappend pending $load
+      }
+    } elseif {[string match clkload* [$load getName]]} {
+      lappend dummy_loads $load
+    } else {
+      $iterm disconnect
+      $iterm connect $mux_net
+      incr moved
+    }
+  }
+}
+set dummy_loads [lsort -unique $dummy_loads]
+foreach load $dummy_loads {
+  odb::dbInst_destroy $load
+}
+foreach buffer $root_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+utl::report "root tree removed: [llength $root_buffers] buffers, [llength $dummy_loads] dummy loads, $moved pins onto [$mux_net getName]"
+
+# clock gates up their branch
+# The tree builder clocks a gate like a register, at the end of a branch,
+# and then builds two or three levels below it, so gated registers arrive
+# after the free ones. A gate whose branch has a buffer within 25 um one or
+# two levels up moves its clock pin onto that buffer's input net. A longer
+# reach gave the gate an unbuffered long wire and made it later.
 proc inst_microns {inst} {
   lassign [$inst getLocation] x y
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -326,10 +382,27 @@ set target [top_mean]
 utl::report [format "leaf delay buffers: %d, leaf drivers: %d, top registers %.1f ps" $leaf_step $::leaf_driver_step $target]
 
 # each partition against the top, again once its buffers are legalized
+# A partition's view times its tree from an ideal edge at its clk pin, so
+# the pin is driven by a strong buffer of its own and the delays go ahead of
+# it. With the BUFx4 of a delay chain at the pin (34 ps of slew in run f1),
+# the tile's own mean arrival reads 10 ps later than its view.
+proc partition_tap {inst} {
+  set pin [get_pins $inst/clk]
+  set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+  lassign [driver_input $pin] driver input
+  if {[llength $input] == 1 && [llength $loads] == 1
+      && [string match {BUFx1[26]*} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    return $input
+  }
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pin -location [pin_microns $pin] \
+    -buffer_name [string map {/ _} $inst]_clock_tap
+  lindex [driver_input $pin] 1
+}
 foreach pass {placed legalized} {
   dict for {inst value} $::partition_insertion {
-    set net [get_full_name [get_nets -of_objects [get_pins $inst/clk]]]
-    delay_loads $net [list $inst/clk] $target [list partition_latency $inst]
+    set tap [partition_tap $inst]
+    set net [get_full_name [get_nets -of_objects $tap]]
+    delay_loads $net [list [get_full_name $tap]] $target [list partition_latency $inst]
   }
   detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   estimate_parasitics -placement

@@ -15,6 +15,21 @@
 # antenna repair as in the route stage, and the fill goes in.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
+
+# clock gates held open in shift mode
+# Without the library copies the timer clocks none of the top's registers in
+# shift mode beyond the ones on the ring tree: the lock gate's enable is
+# constant 0 there and its GCLK is taken as 0, and every gate with SE at 1
+# passes no rising edge. The flat check of f1's databases with every
+# register clocked found shift hold at -55.3 ps at FF on 140 endpoints that
+# this repair had not seen.
+source flow/lib/open_gate.tcl
+set open_gate_cells 0
+foreach corner $::env(CORNERS) {
+  set key [string toupper $corner]_LIB_FILES
+  set ::env($key) [lmap library $::env($key) {open_gate_library $library $::env(OBJECTS_DIR)/open_gate_$corner}]
+}
+utl::report "ECO: $open_gate_cells clock gates read with their open-gate arcs and function"
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
@@ -70,9 +85,8 @@ close $file
 # reference pin (a trial that read the functional constraints first
 # crashed when their clocks were deleted), and port paths are left out of
 # this repair; sign-off found no port among run d1's shift misses. Case
-# analysis stays as the constraints set it, so registers behind a clock
-# gate whose SE is held at 1 are not timed here (OpenSTA passes no edge
-# through it); sign-off times them.
+# analysis stays as the constraints set it, and the library copies above
+# let the clock through the gates that SE holds open.
 set ::clock_tree_built 0
 source [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
 set_propagated_clock [all_clocks]
