@@ -116,7 +116,7 @@ set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # test ports, idle in this mode
-set test_inputs [get_ports {test_clk test_mode scan_en scan_in[*]}]
+set test_inputs [get_ports {test_clk test_mode scan_en}]
 set_input_delay {*}$core_reference -max 588 $test_inputs
 set_input_delay {*}$core_reference -min 0 $test_inputs
 set_output_delay {*}$core_reference -max 588 [get_ports {scan_out[*]}]
@@ -126,10 +126,16 @@ set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 # scan_en is held low in this mode, so every scan flop takes its D input and a value on a scan input is never
 # captured: the setup and hold checks at the SI pins that the scan inputs reach time a value that no register
 # takes. Run f1 timed them at the core clock and read -105.4 ps flat on scan_in[6] into tile 2, whose path the
-# shift mode's hold buffers lengthen. The exception holds only while each scan input reaches SI pins alone and
-# every scan flop's SE follows scan_en without inversion. scripts/scan_isolation.tcl (make
-# check-scan-isolation) proves both on the final netlists of every level.
-set_false_path -from [get_ports {scan_in[*]}]
+# shift mode's hold buffers lengthen. The inputs are bounded within one core period like rst_n, with no hold
+# check, rather than cut: sign-off's timer clocks no register behind the lock gate in shift mode, so a false
+# path here would leave them cut in every mode. As for rst_n, the external delay counts from the PLL output's
+# edge. The bound's reason holds only while each scan input reaches SI pins alone and every scan flop's SE
+# follows scan_en without inversion, which scripts/scan_isolation.tcl (make check-scan-isolation) proves on the
+# final netlists of every level.
+set_input_delay -clock core_clk -max 588 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
+set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
 
 # register ring
 set ring_reference [at_mean_arrival ring_clk]
