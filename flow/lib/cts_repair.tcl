@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 # SRAM clock pins onto the register tree
 # Each pin joins the leaf net, of the tree built from its own clock net,
 # whose driver is nearest, so it is clocked with the registers around it.
-set macro_buffers {}
+set ::macro_buffers {}
 foreach entry $::macro_clocks {
   lassign $entry inst_name mterm net_name
   set inst [$block findInst $inst_name]
