@@ -303,23 +303,46 @@ proc pin_latencies {} {
   }
   return $found
 }
+# Leaves are chosen again in every round. A new leaf driver takes its
+# registers off a tree buffer that also clocks gates, whose gated leaves
+# then arrive earlier: in a trial on f1's placement, the gates on one leaf
+# net of 24 loads moved 58 ps earlier once it kept 4, and their leaves,
+# late when the leaves were first chosen, ended 47 ps before the target.
+proc select_leaves {target} {
+  set chosen 0
+  dict for {net entries} [register_latencies core_clk] {
+    if {[dict exists $::leaf_pins [get_full_name [lindex $entries 0 0]]]} {
+      continue
+    }
+    set early [expr {$target - [mean [lmap entry $entries {lindex $entry 1}]]}]
+    if {$early < $::delay_per_buffer / 2.0} {
+      continue
+    }
+    set pins [lmap entry $entries {lindex $entry 0}]
+    set entry [leaf_entry $pins]
+    set names [lmap pin $pins {get_full_name $pin}]
+    foreach name $names {
+      dict set ::leaf_pins $name 1
+    }
+    dict set ::leaves [get_full_name $entry] [dict create entry $entry pins $names each 20.0]
+    incr chosen
+  }
+  return $chosen
+}
 set ::leaf_driver_step 0
 set leaf_step 0
-set leaves {}
-dict for {net entries} [register_latencies core_clk] {
-  set early [expr {$target - [mean [lmap entry $entries {lindex $entry 1}]]}]
-  if {$early < $::delay_per_buffer / 2.0} {
-    continue
-  }
-  set pins [lmap entry $entries {lindex $entry 0}]
-  set entry [leaf_entry $pins]
-  dict set leaves [get_full_name $entry] [dict create entry $entry pins [lmap pin $pins {get_full_name $pin}] each 20.0]
-}
+set ::leaves {}
+set ::leaf_pins {}
 for {set round 0} {$round < 8} {incr round} {
   if {$round > 0} {
     detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
   }
   estimate_parasitics -placement
+  set chosen [select_leaves $target]
+  if {$chosen} {
+    estimate_parasitics -placement
+  }
+  set leaves $::leaves
   set latencies [pin_latencies]
   set added 0
   set removed 0
@@ -370,6 +393,7 @@ for {set round 0} {$round < 8} {incr round} {
     dict set leaf chain $chain
     dict set leaves $name $leaf
   }
+  set ::leaves $leaves
   utl::report [format "leaf balancing round %d: %d leaves, farthest %.1f ps from the target, %d buffers added, %d removed" \
     $round [dict size $leaves] $worst $added $removed]
   if {!$added && !$removed} {
