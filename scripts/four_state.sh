@@ -58,7 +58,8 @@ done
 # The RTL instantiates a few kit cells, modelled from the kit's Liberty.
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 : > "$work/cells.ys"
-for group in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz; do
+for group in AO_RVT_TT_nldm_211120.lib.gz INVBUF_RVT_TT_nldm_220122.lib.gz SIMPLE_RVT_TT_nldm_211120.lib.gz \
+             SEQ_RVT_TT_nldm_220123.lib; do
   [ -s "$liberty/asap7sc7p5t_$group" ] || fail "Liberty $liberty/asap7sc7p5t_$group missing"
   echo "read_liberty -ignore_miss_func $liberty/asap7sc7p5t_$group" >> "$work/cells.ys"
 done

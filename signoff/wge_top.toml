@@ -60,7 +60,7 @@ report = "build/signoff/wge_dequant/report.json"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after placement, so the scan outputs are tied low in the RTL"
+reason = "scan chains are stitched by location after placement, between the retiming flops of each scan port pair, which the RTL wires straight to each other for the top's own chains"
 
 # clock domain crossings
 [[crossing]]

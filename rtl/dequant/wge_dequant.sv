@@ -2,8 +2,8 @@ module wge_dequant (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [1:0]   scan_in,
-  output logic [1:0]   scan_out,
+  input  logic [2:0]   scan_in,
+  output logic [2:0]   scan_out,
 
   input  logic         scale_wr_en,
   input  logic         scale_wr_set,
@@ -37,7 +37,7 @@ module wge_dequant (
 );
 
   // chains are stitched by the flow
-  assign scan_out = 2'b00;
+  assign scan_out = 3'b000;
 
   // The reset is registered at the port like every other input, so its fanout
   // tree gets a full cycle. Every unit leaves reset one cycle after the pin.

@@ -4,8 +4,8 @@ module wge_tile
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic [2:0]  scan_in,
-  output logic [2:0]  scan_out,
+  input  logic [1:0]  scan_in,
+  output logic [1:0]  scan_out,
 
   input  logic        err_wr_en,
   input  logic        err_wr_bank,
@@ -298,6 +298,6 @@ module wge_tile
   end
 
   // scan chains are stitched in the flow
-  assign scan_out = 3'b000;
+  assign scan_out = 2'b00;
 
 endmodule

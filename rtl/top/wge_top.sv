@@ -48,6 +48,8 @@ module wge_top
   logic        lock_ring;
   logic        clock_on_ring;
   logic        core_ready_ring;
+  logic [15:0] chain_in;
+  logic [15:0] chain_out;
 
   npu_pll u_pll (
     .REF_CLK (ref_clk),
@@ -287,8 +289,8 @@ module wge_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[2:0]),
-    .scan_out           (scan_out[2:0]),
+    .scan_in            (chain_in[1:0]),
+    .scan_out           (chain_out[1:0]),
     .err_wr_en          (tile_err_en[0]),
     .err_wr_bank        (tile_err[0][40]),
     .err_wr_addr        (tile_err[0][39:32]),
@@ -320,8 +322,8 @@ module wge_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[5:3]),
-    .scan_out           (scan_out[5:3]),
+    .scan_in            (chain_in[3:2]),
+    .scan_out           (chain_out[3:2]),
     .err_wr_en          (tile_err_en[1]),
     .err_wr_bank        (tile_err[1][40]),
     .err_wr_addr        (tile_err[1][39:32]),
@@ -353,8 +355,8 @@ module wge_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[8:6]),
-    .scan_out           (scan_out[8:6]),
+    .scan_in            (chain_in[5:4]),
+    .scan_out           (chain_out[5:4]),
     .err_wr_en          (tile_err_en[2]),
     .err_wr_bank        (tile_err[2][40]),
     .err_wr_addr        (tile_err[2][39:32]),
@@ -386,8 +388,8 @@ module wge_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[11:9]),
-    .scan_out           (scan_out[11:9]),
+    .scan_in            (chain_in[7:6]),
+    .scan_out           (chain_out[7:6]),
     .err_wr_en          (tile_err_en[3]),
     .err_wr_bank        (tile_err[3][40]),
     .err_wr_addr        (tile_err[3][39:32]),
@@ -587,8 +589,8 @@ module wge_top
     .clk                (core_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
-    .scan_in            (scan_in[13:12]),
-    .scan_out           (scan_out[13:12]),
+    .scan_in            (chain_in[10:8]),
+    .scan_out           (chain_out[10:8]),
     .scale_wr_en        (scale_wr_en),
     .scale_wr_set       (scale_wr_set),
     .scale_wr_beat      (scale_wr_beat),
@@ -650,7 +652,17 @@ module wge_top
     .grad_tuser   (grad_tuser)
   );
 
-  // the flow stitches the top's own chains
-  assign scan_out[15:14] = 2'b00;
+  // scan ports
+  // The flow stitches the top's own five chains between these two ends.
+  assign chain_out[15:11] = chain_in[15:11];
+
+  wge_scan_ports u_scan_ports (
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .scan_in   (scan_in),
+    .chain_in  (chain_in),
+    .chain_out (chain_out),
+    .scan_out  (scan_out)
+  );
 
 endmodule
