@@ -5,6 +5,20 @@
 # starts and ends at the strip's south end, near a tile's scan ports.
 set block [ord::get_db_block]
 
+# the falling-edge retiming flop behind a scan input, after its port buffer
+proc retiming_flop {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set loads [[[[[lindex $loads 0] getInst] findITerm Y] getNet] getITerms]
+  }
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match DFFL* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -44,14 +58,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   lassign [lindex $::scan_chains $chain] scan_in scan_out
-  # The chain starts behind a port buffer. The flow buffers ports before the
-  # chains exist, so a scan input that the RTL leaves unread has none yet:
-  # it gets one here, at its pin. A scan input that already drives a single
-  # buffer starts the chain at that buffer's output.
+  # At the top, the RTL wires each scan input's retiming flop straight to
+  # its scan output's, and the chain goes in between. Elsewhere the chain
+  # starts behind a port buffer. The flow buffers ports before the chains
+  # exist, so a scan input that the RTL leaves unread has none yet: it gets
+  # one here, at its pin. A scan input that already drives a single buffer
+  # starts the chain at that buffer's output.
   set in_port [$block findBTerm $scan_in]
   set net [$in_port getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+  set in_flop [retiming_flop $net]
+  set out_pin {}
+  if {$in_flop ne ""} {
+    set net [[$in_flop findITerm QN] getNet]
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match DFFL* [[[$iterm getInst] getMaster] getName]]} {
+        set out_pin $iterm
+      }
+    }
+    if {$out_pin eq ""} {
+      utl::error FLW 34 "scan_stitch: the retiming flop of $scan_in drives no retiming flop"
+    }
+    $out_pin disconnect
+  } elseif {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   } else {
     set name [string map {[ _ ] {}} $scan_in]
@@ -73,6 +102,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
+  }
+  if {$out_pin ne ""} {
+    $out_pin connect $net
+    utl::report "scan_stitch: $scan_in to $scan_out through [llength $order] flops, between [$in_flop getName] and [[$out_pin getInst] getName]"
+    continue
   }
 
   # the RTL ties scan_out low until the chain reaches it

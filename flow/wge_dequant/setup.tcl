@@ -4,7 +4,7 @@ set ::floor_utilization 0.52
 set ::floor_height 129.6
 
 # scan chains, as scan in and scan out port pairs
-set ::scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set ::scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]}}
 
 # Supply straps: each gradient register file draws about 9 mA through its M4
 # bars, which reach the partition's M6 pins only through the M5 straps over

@@ -16,8 +16,10 @@ set ::spine [expr {floor(11.9 / $::row_height) * $::row_height}]
 set ::bump_pitch 50.0
 set ::bump_pad 16.0
 
-# the top's own scan chains, as scan in and scan out port pairs
-set ::scan_chains {{scan_in[14] scan_out[14]} {scan_in[15] scan_out[15]}}
+# the top's own scan chains, as scan in and scan out port pairs, each
+# stitched between the two retiming flops of its ports
+set ::scan_chains {{scan_in[11] scan_out[11]} {scan_in[12] scan_out[12]} {scan_in[13] scan_out[13]}
+  {scan_in[14] scan_out[14]} {scan_in[15] scan_out[15]}}
 
 # clock wire estimate
 # The tree's delays are set before routing from estimated wires, and the top's
