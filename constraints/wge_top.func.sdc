@@ -123,19 +123,27 @@ set_output_delay {*}$core_reference -max 588 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
 
 # scan inputs
-# scan_en is held low in this mode, so every scan flop takes its D input and a value on a scan input is never
-# captured: the setup and hold checks at the SI pins that the scan inputs reach time a value that no register
-# takes. Run f1 timed them at the core clock and read -105.4 ps flat on scan_in[6] into tile 2, whose path the
-# shift mode's hold buffers lengthen. The inputs are bounded within one core period like rst_n, with no hold
-# check, rather than cut: sign-off's timer clocks no register behind the lock gate in shift mode, so a false
-# path here would leave them cut in every mode. As for rst_n, the external delay counts from the PLL output's
-# edge. The bound's reason holds only while each scan input reaches SI pins alone and every scan flop's SE
-# follows scan_en without inversion, which scripts/scan_isolation.tcl (make check-scan-isolation) proves on the
-# final netlists of every level.
+# Each scan input reaches only its retiming flop, a falling-edge DFFLQN next to the port (no other flop of the
+# engine takes that edge). Against the core clock's rising edge, the budget of 588 ps would end exactly at that
+# flop's edge, so the input is bounded like an asynchronous one and takes no hold check. It is idle in this mode.
+# As for rst_n, its external delay counts from the PLL output's edge, since the bound keeps a reference pin's
+# arrival in the path.
 set_input_delay -clock core_clk -max 588 [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0 [get_ports {scan_in[*]}]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
+
+# scan retiming flops
+# scan_en is held low in this mode, so every scan flop takes its D input and the half-cycle paths from the input
+# retiming flops into the first SI pins of the chains time a value that no register takes. Run f1 timed the scan
+# inputs' paths into those pins at the core clock and read -105.4 ps flat on scan_in[6] into tile 2. Each output
+# retiming flop drives only an AND with test_mode, which holds scan_out at 0 in this mode, so what it takes from
+# its chain's last flop is never used either. The exception holds only while each scan input reaches SI pins
+# alone through its retiming flop and every scan flop's SE follows scan_en without inversion.
+# scripts/scan_isolation.tcl (make check-scan-isolation) proves both on the final netlists of every level.
+set retiming_flops [get_cells -hierarchical -filter "ref_name =~ DFFLQN*" *]
+set_false_path -from $retiming_flops
+set_false_path -to [get_cells -hierarchical -filter "ref_name =~ DFFLQN*" *u_out_flop]
 
 # register ring
 set ring_reference [at_mean_arrival ring_clk]

@@ -53,13 +53,21 @@ set_case_analysis 1 [get_ports rst_n]
 # every port against test_clk
 set test_reference [at_mean_arrival test_clk]
 set timed_inputs [get_ports {op_tdata[*] op_tvalid op_tlast op_tuser[*] grad_tready ring_clk ring_rst_n ring_in_valid
-  ring_in_data[*] rst_n test_mode scan_en scan_in[*]}]
+  ring_in_data[*] rst_n test_mode scan_en}]
 set_input_delay {*}$test_reference -max 5000 $timed_inputs
 set_input_delay {*}$test_reference -min 0 $timed_inputs
 set timed_outputs [get_ports {op_tready grad_tdata[*] grad_tvalid grad_tlast grad_tuser[*] ring_out_valid
-  ring_out_data[*] scan_out[*]}]
+  ring_out_data[*]}]
 set_output_delay {*}$test_reference -max 5000 $timed_outputs
 set_output_delay {*}$test_reference -min 0 $timed_outputs
+
+# scan ports
+# Their retiming flops take the falling edge, and the tester drives scan_in and strobes scan_out against that
+# edge. Counted from the rising edge, a 5 ns budget would end exactly at the flops' edge and leave no setup.
+set_input_delay {*}$test_reference -clock_fall -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$test_reference -clock_fall -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$test_reference -clock_fall -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$test_reference -clock_fall -min 0 [get_ports {scan_out[*]}]
 
 # pll lock
 # LOCK leaves the PLL's lock detector on a REF_CLK edge, and ref_clk clocks nothing else. LOCK reaches the
