@@ -54,18 +54,19 @@ proc pin_side {inst} {
   nearest_side [expr {$x / $count}] [expr {$y / $count}] [box_microns [$inst getBBox]]
 }
 
-# the instance and its pins that a net drives, tracing through buffers and inverters
-proc loads_of {net} {
+# the instance and its pins that a net drives, tracing through the cells
+# whose names match through (buffers and inverters unless told otherwise)
+proc loads_of {net {through {^(BUF|INV|HB)}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp $through [[$inst getMaster] getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[loads_of [$output getNet]]
+          lappend found {*}[loads_of [$output getNet] $through]
         }
       }
     } else {
@@ -96,6 +97,10 @@ lassign $die die_x1 die_y1 die_x2 die_y2
 
 # settings
 set flow [expr {[info exists ::env(CHECK_FLOW)] ? $::env(CHECK_FLOW) : "flow/$design"}]
+# The top's settings also set the clock wire parasitics, which need the
+# units of a Liberty file. Nothing is timed here.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+read_liberty $flow_home/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 source $flow/setup.tcl
 set make_settings [dict create]
 set pending [list $flow/config.mk]
@@ -119,9 +124,9 @@ while {[llength $pending]} {
 # Partitions route signals up to M5 and keep M6 for their supply straps and
 # pins, between which the top routes east-west over them.
 set targets {
-  wge_tile {utilization 54 chains 3 signal_layer M5 supply_layer M6}
-  wge_dequant {utilization 52 chains 2 signal_layer M5 supply_layer M6}
-  wge_top {utilization {} chains 2 signal_layer M7 supply_layer M9}
+  wge_tile {utilization 54 chains 2 signal_layer M5 supply_layer M6}
+  wge_dequant {utilization 52 chains 3 signal_layer M5 supply_layer M6}
+  wge_top {utilization {} chains 5 signal_layer M7 supply_layer M9}
 }
 if {![dict exists $targets $design]} {
   item design 0 "$design is none of [dict keys $targets]"
@@ -461,9 +466,11 @@ item supply_pins [expr {![llength $open_supplies]}] \
 # Each chain in the settings is traced from its scan_in port through the SI
 # and output pin of every scan flop to its scan_out port, and through the
 # buffers and inverters that port buffering and hold repair put between
-# them. At the top, the
+# them. At the top, every chain also passes a falling-edge retiming flop
+# (DFFLQN, D to QN) after its scan_in port and another before its scan_out
+# port, whose output reaches the port through the AND with test_mode. The
 # partitions' chains are only passed through, so their ports must reach the
-# partition pins.
+# partition pins through those flops.
 set flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -479,82 +486,121 @@ set chains_wanted [dict get $target chains]
 item scan_chain_setting [expr {[llength $::scan_chains] == $chains_wanted}] \
   "[llength $::scan_chains] chains in the settings, target $chains_wanted"
 
+proc is_retiming {iterm} {
+  expr {[[$iterm getMTerm] getName] eq "D" && [string match DFFL* [[[$iterm getInst] getMaster] getName]]}
+}
+
 # The next element of a chain after a net, through buffers and inverters:
-# its own scan output port, else a scan input. A functional output port that
-# a flop in mid-chain also drives does not end the chain.
-proc chain_next {net scan_out} {
+# its own scan output port, else a scan input, else a retiming flop. A
+# functional output port that a flop in mid-chain also drives does not end
+# the chain. After a retiming flop the port may also lie behind an AND.
+proc chain_next {net scan_out {through {^(BUF|INV|HB)}}} {
   set flop {}
-  foreach load [loads_of $net] {
+  set retiming {}
+  foreach load [loads_of $net $through] {
     if {[string match *dbBTerm* $load]} {
       if {[$load getName] eq $scan_out} {
         return [list port $load]
       }
     } elseif {[[$load getMTerm] getName] eq "SI" && $flop eq ""} {
       set flop $load
+    } elseif {[is_retiming $load] && $retiming eq ""} {
+      set retiming $load
     }
   }
   if {$flop ne ""} {
     return [list flop $flop]
   }
+  if {$retiming ne ""} {
+    return [list retiming $retiming]
+  }
   return {none {}}
 }
 
+proc output_net {iterm} {
+  foreach output [[$iterm getInst] getITerms] {
+    if {[$output isOutputSignal]} {
+      return [$output getNet]
+    }
+  }
+  return "NULL"
+}
+
+set retiming_wanted [expr {$design eq "wge_top" ? "1 1" : "0 0"}]
 set lengths {}
 set broken {}
 foreach chain $::scan_chains {
   lassign $chain scan_in scan_out
   set net [[$block findBTerm $scan_in] getNet]
   set length 0
+  set retiming {0 0}
+  set through {^(BUF|INV|HB)}
   set end ""
   while {$net ne "NULL" && $length <= $scan_flops} {
-    lassign [chain_next $net $scan_out] kind object
+    lassign [chain_next $net $scan_out $through] kind object
     if {$kind eq "port"} {
       set end [$object getName]
       break
     } elseif {$kind eq "flop"} {
       incr length
-      set net "NULL"
-      foreach output [[$object getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          set net [$output getNet]
-        }
+      set net [output_net $object]
+    } elseif {$kind eq "retiming" && [lindex $retiming [expr {$length > 0}]] == 0} {
+      lset retiming [expr {$length > 0}] 1
+      set net [output_net $object]
+      if {$length > 0} {
+        set through {^(BUF|INV|HB|AND2)}
       }
     } else {
       break
     }
   }
-  if {$end eq $scan_out} {
+  if {$end eq $scan_out && $retiming eq $retiming_wanted} {
     lappend lengths $length
+  } elseif {$end eq $scan_out} {
+    lappend broken "$scan_in ([lindex $retiming 0] retiming flops before and [lindex $retiming 1] after $length flops)"
   } else {
     lappend broken "$scan_in ($length flops)"
   }
 }
 if {![llength $broken]} {
+  set stage [expr {$design eq "wge_top" ? ", each with its two retiming flops" : ""}]
   item scan_chains [expr {[llength $lengths] == $chains_wanted}] \
-    "[llength $lengths] chains stitched, [join $lengths {, }] flops, $scan_flops scan flops of $flops flops"
+    "[llength $lengths] chains stitched, [join $lengths {, }] scan flops$stage, $scan_flops scan flops of $flops flops"
 } else {
   item scan_chains 0 \
-    "chains are not stitched: [llength $broken] of [llength $::scan_chains] end nowhere near their scan_out ([join $broken {, }]), $scan_flops scan flops of $flops flops"
+    "chains are not stitched: [llength $broken] of [llength $::scan_chains] do not reach their scan_out as set ([join $broken {, }]), $scan_flops scan flops of $flops flops"
+}
+
+# the loads behind a net's single retiming flop, through the AND at a scan output
+proc retimed_loads {net} {
+  set flops [lmap load [loads_of $net] {expr {[string match *dbITerm* $load] && [is_retiming $load] ? $load : [continue]}}]
+  if {[llength $flops] != 1} {
+    return {}
+  }
+  loads_of [output_net [lindex $flops 0]] {^(BUF|INV|HB|AND2)}
 }
 
 if {$design eq "wge_top"} {
   set missing {}
-  foreach {partition first count} {u_tile0 0 3 u_tile1 3 3 u_tile2 6 3 u_tile3 9 3 u_dequant 12 2} {
+  set passed 0
+  foreach {partition first count} {u_tile0 0 2 u_tile1 2 2 u_tile2 4 2 u_tile3 6 2 u_dequant 8 3} {
     set inst [$block findInst $partition]
     for {set bit 0} {$bit < $count} {incr bit} {
       set port [expr {$first + $bit}]
-      set reached [lmap load [loads_of [[$block findBTerm "scan_in\[$port\]"] getNet]] {
-        expr {[string match *dbITerm* $load] && [$load getInst] eq $inst ? 1 : [continue]}}]
+      set reached [lmap load [retimed_loads [[$block findBTerm "scan_in\[$port\]"] getNet]] {
+        expr {[string match *dbITerm* $load] && [$load getInst] eq $inst && [[$load getMTerm] getName] eq "scan_in\[$bit\]" ? 1 : [continue]}}]
       set output [$inst findITerm "scan_out\[$bit\]"]
-      set returned [expr {[$output getNet] ne "NULL" && "scan_out\[$port\]" in [lmap load [loads_of [$output getNet]] {
+      set returned [expr {[$output getNet] ne "NULL" && "scan_out\[$port\]" in [lmap load [retimed_loads [$output getNet]] {
         expr {[string match *dbBTerm* $load] ? [$load getName] : [continue]}}]}]
       if {![llength $reached] || !$returned} {
         lappend missing "$partition bit $bit"
+      } else {
+        incr passed
       }
     }
   }
-  item scan_partitions [expr {![llength $missing]}] \
-    "scan ports reach 14 partition chains[expr {[llength $missing] ? ", not: [lrange $missing 0 4]" : ""}]"
+  item scan_partitions [expr {![llength $missing] && $passed == 11}] \
+    "scan ports reach $passed partition chains through their retiming flops, target 11[expr {[llength $missing] ? ", not: [lrange $missing 0 4]" : ""}]"
 }
 
 # routing layers
