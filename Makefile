@@ -191,8 +191,9 @@ check-ir-spread-planted:
 	IR_PLANT=1 $(ir_spread); test $$? -eq 1
 	grep -q '^FAIL ir_spread_planted: worst drop' build/checks/ir_spread_planted.rpt
 
-# The functional mode's false path from the scan inputs, proved on the final
-# netlists of every level linked as one design (scripts/scan_isolation.tcl).
+# The functional mode's false paths from the scan ports' retiming flops,
+# proved on the final netlists of every level linked as one design
+# (scripts/scan_isolation.tcl).
 scan_isolation = FLAT_CELL_LIBS="$$($(call orfs,wge_top) print-WC_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^WC_NLDM_LIB_FILES: //p')" \
 	timeout 900 sta -no_init -no_splash -exit -threads 1 scripts/scan_isolation.tcl
 scan_isolation_planted = $(or $(CHECK_OUT),build/checks)/scan_isolation_planted.rpt
@@ -200,9 +201,9 @@ scan_isolation_planted = $(or $(CHECK_OUT),build/checks)/scan_isolation_planted.
 check-scan-isolation:
 	$(scan_isolation)
 
-# A D pin on a scan input's net, an inverter on one SE pin and D and SI
-# swapped in one master's next state must each be reported (exit 1, not a
-# stop).
+# A D pin on the net behind a scan input's retiming flop, an inverter on one
+# SE pin and D and SI swapped in one master's next state must each be
+# reported (exit 1, not a stop).
 check-scan-isolation-planted:
 	SCAN_ISOLATION_PLANT=1 $(scan_isolation); test $$? -eq 1
 	grep -q '^fault: scan_in\[0\] reaches .*/D (' $(scan_isolation_planted)

@@ -1,8 +1,10 @@
-# The functional mode's false path from the scan inputs holds only while each scan input reaches SI pins alone,
-# every scan flop's SE follows scan_en without inversion, and a scan flop with SE low stores D.
+# The functional mode's false paths from the scan inputs and from their retiming flops hold only while each scan
+# input reaches SI pins alone, through at most one falling-edge retiming flop at the top, every scan flop's SE
+# follows scan_en without inversion, and a scan flop with SE low stores D.
 #
-# SCAN_ISOLATION_PLANT=1 moves a D pin onto the net behind scan_in[0]'s first load, puts an inverter on one SE
-# pin in u_tile1 and swaps D and SI in one scan master's next state, each of which must be reported.
+# SCAN_ISOLATION_PLANT=1 moves a D pin onto the net behind scan_in[0]'s retiming flop (behind its first load if it
+# has none), puts an inverter on one SE pin in u_tile1 and swaps D and SI in one scan master's next state, each of
+# which must be reported.
 
 source [file join [file dirname [info script]] check_report.tcl]
 
@@ -167,6 +169,53 @@ proc fault {text} {
   lappend ::faults $text
 }
 
+set liberty_texts {}
+proc liberty_text {file} {
+  if {![dict exists $::liberty_texts $file]} {
+    set channel [open $file rb]
+    if {[file extension $file] eq ".gz"} {
+      zlib push gunzip $channel
+    }
+    dict set ::liberty_texts $file [read $channel]
+    close $channel
+  }
+  return [dict get $::liberty_texts $file]
+}
+
+proc cell_body {cell} {
+  set name [get_name $cell]
+  set text [liberty_text [get_property [$cell liberty_library] filename]]
+  set begin [string first "cell ($name)" $text]
+  if {$begin < 0} {
+    error "no cell ($name) in its Liberty"
+  }
+  set end [string first "cell (" $text [expr {$begin + 1}]]
+  string range $text $begin [expr {$end < 0 ? "end" : $end - 1}]
+}
+
+# A retiming flop is a plain flop on the falling edge: one ff group clocked on !CLK that stores D or its
+# inverse, no clear or preset, and no scan pins. Its output then carries the scan input alone.
+set retiming_cells {}
+proc is_retiming_cell {cell} {
+  if {$cell eq "NULL"} {
+    return 0
+  }
+  set name [get_name $cell]
+  if {![dict exists $::retiming_cells $name]} {
+    set verdict 0
+    if {[$cell find_liberty_port SI] eq "NULL" && [$cell find_liberty_port SE] eq "NULL" &&
+        ![catch {cell_body $cell} body] && [regexp -all {\mff\s*\(} $body] == 1 &&
+        [regexp {\mff\s*\([^)]*\)\s*\{([^{}]*)\}} $body -> ff_body] &&
+        ![regexp {\m(clear|preset)\s*:} $ff_body] &&
+        [regexp {\mclocked_on\s*:\s*"\s*!\s*CLK\s*"} $ff_body] &&
+        [regexp {\mnext_state\s*:\s*"\s*!?\s*D\s*"} $ff_body]} {
+      set verdict 1
+    }
+    dict set ::retiming_cells $name $verdict
+  }
+  dict get $::retiming_cells $name
+}
+
 # planted faults
 if {$plant} {
   set first {}
@@ -180,15 +229,22 @@ if {$plant} {
     give_up "planting: scan_in\[0\] has no load"
   }
   set net [$first net]
+  set behind [get_full_name $first]
   set load [$first instance]
   if {[$load liberty_cell] ne "NULL" && [[$load liberty_cell] is_buffer]} {
     set net [[lindex [output_pins $load] 0] net]
+    foreach pin [connected_pins [lindex [output_pins $load] 0]] {
+      if {[$pin is_leaf] && [$pin port_name] eq "D" && [is_retiming_cell [[$pin instance] liberty_cell]]} {
+        set net [[lindex [output_pins [$pin instance]] 0] net]
+        set behind [get_full_name [$pin instance]]
+      }
+    }
   }
   set victim [lindex [get_cells -quiet -filter "ref_name =~ SDFH*" *] 0]
   set d_pin [$victim find_pin D]
   disconnect_pin [$d_pin net] $d_pin
   connect_pin $net $d_pin
-  say "planted: [get_full_name $d_pin] moved onto [get_full_name $net], behind [get_full_name $first]"
+  say "planted: [get_full_name $d_pin] moved onto [get_full_name $net], behind $behind"
 
   set victim [lindex [get_cells -quiet -filter "ref_name =~ SDFH*" u_tile1/*] 0]
   set enable_pin [$victim find_pin SE]
@@ -206,23 +262,27 @@ if {$plant} {
 }
 
 # scan inputs forward
-# Every load reached through buffers, inverters and partition ports must be an SI pin of a scan flop.
+# Every load reached through buffers, inverters, partition ports and one retiming flop at the top must be an SI
+# pin of a scan flop.
 set scan_ports [lsort -dictionary [lmap port [get_ports -quiet {scan_in[*]}] {get_full_name $port}]]
 if {![llength $scan_ports]} {
   give_up "wge_top has no scan_in port"
 }
 set si_count 0
+set retiming_count 0
 say ""
 say "scan inputs"
 foreach port_name $scan_ports {
-  set pending [list [sta::get_port_pin [get_ports $port_name]]]
+  set pending [list [list [sta::get_port_pin [get_ports $port_name]] 0]]
   set seen {}
   set reached {}
   set buffers 0
   set inverters 0
+  set retimed {}
   set crossings {}
   while {[llength $pending]} {
-    set pending [lassign $pending driver]
+    set pending [lassign $pending entry]
+    lassign $entry driver stages
     foreach pin [connected_pins $driver] {
       set pin_name [get_full_name $pin]
       if {[$pin is_hierarchical]} {
@@ -248,6 +308,21 @@ foreach port_name $scan_ports {
         lappend reached "$pin_name ([get_name $cell])"
         continue
       }
+      if {[$pin port_name] eq "D" && [is_retiming_cell $cell]} {
+        set instance_name [get_full_name $instance]
+        set outputs [output_pins $instance]
+        if {$stages > 0} {
+          fault "$port_name passes a second retiming flop at $instance_name"
+        } elseif {[owner_of $instance_name] ne "wge_top"} {
+          fault "$port_name reaches a retiming flop inside [owner_of $instance_name] ($instance_name)"
+        } elseif {[llength $outputs] != 1} {
+          fault "$port_name reaches $instance_name ([get_name $cell]) with [llength $outputs] outputs"
+        } else {
+          lappend retimed "$instance_name ([get_name $cell])"
+          lappend pending [list [lindex $outputs 0] 1]
+        }
+        continue
+      }
       if {[$cell is_buffer] || [$cell is_inverter]} {
         set instance_name [get_full_name $instance]
         if {[dict exists $seen $instance_name]} {
@@ -260,7 +335,7 @@ foreach port_name $scan_ports {
           fault "$port_name reaches $instance_name ([get_name $cell]) with [llength $outputs] outputs"
           continue
         }
-        lappend pending [lindex $outputs 0]
+        lappend pending [list [lindex $outputs 0] $stages]
         if {[$cell is_inverter]} {
           incr inverters
         } else {
@@ -277,8 +352,10 @@ foreach port_name $scan_ports {
     say "  note: $port_name reaches [llength $reached] SI pins"
   }
   incr si_count [llength $reached]
+  incr retiming_count [llength $retimed]
   set through [expr {[llength $crossings] ? ", partition ports [join $crossings {, }]" : ""}]
-  say "  $port_name: $buffers buffers, $inverters inverters$through, to [join $reached {, }]"
+  set retiming_text [expr {[llength $retimed] ? ", retiming flop [join $retimed {, }]" : ""}]
+  say "  $port_name: $buffers buffers, $inverters inverters$retiming_text$through, to [join $reached {, }]"
 }
 
 # enable backward
@@ -398,29 +475,10 @@ proc logic {expression values} {
   expr $tcl_expression
 }
 
-set liberty_texts {}
-proc liberty_text {file} {
-  if {![dict exists $::liberty_texts $file]} {
-    set channel [open $file rb]
-    if {[file extension $file] eq ".gz"} {
-      zlib push gunzip $channel
-    }
-    dict set ::liberty_texts $file [read $channel]
-    close $channel
-  }
-  return [dict get $::liberty_texts $file]
-}
-
 proc master_function {master} {
   set cell [dict get $::scan_masters $master]
   set file [get_property [$cell liberty_library] filename]
-  set text [liberty_text $file]
-  set begin [string first "cell ($master)" $text]
-  if {$begin < 0} {
-    error "no cell ($master) in $file"
-  }
-  set end [string first "cell (" $text [expr {$begin + 1}]]
-  set body [string range $text $begin [expr {$end < 0 ? "end" : $end - 1}]]
+  set body [cell_body $cell]
   if {[regexp {\m(statetable|latch)\s*\(} $body -> group]} {
     error "$master has a $group group in $file"
   }
@@ -512,8 +570,8 @@ foreach master [dict keys $masters_in_use] {
 # result
 set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
 say ""
-say [format "%d scan inputs followed, %d SI pins reached, %d scan flops, %d SE pins traced, %d masters checked (%.0f s)" \
-  [llength $scan_ports] $si_count [llength $scan_flops] $enable_count [dict size $masters_in_use] $seconds]
+say [format "%d scan inputs followed, %d retiming flops passed, %d SI pins reached, %d scan flops, %d SE pins traced, %d masters checked (%.0f s)" \
+  [llength $scan_ports] $retiming_count $si_count [llength $scan_flops] $enable_count [dict size $masters_in_use] $seconds]
 if {[llength $faults]} {
   say ""
   say [expr {[llength $faults] > 20 ? "faults (first 20 of [llength $faults])" : "faults"}]

@@ -130,7 +130,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `make gds-wge_top` | the partitions and their abstracts, then the top to GDS, with an ECO on its routed database (`eco-wge_top`: clock drivers against clock slew, hold in both modes from the extraction, every net routed again) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's checks |
 | `make checks` | the project's checks: scan shift and four-state simulations, flat timing, scan input isolation, clock latency, PLL halo, area and SLVT, VDDA drop, the top's drop with each partition's current spread along its pins |
-| `make check-scan-isolation` | the proof behind the functional mode's false path from `scan_in`: on the final netlists of all levels, each scan input reaches only SI pins, every SE follows `scan_en` through buffers alone, and every scan master stores D with SE low (passes on f1's netlists, and `check-scan-isolation-planted` fails it on three planted faults) |
+| `make check-scan-isolation` | the proof behind the functional mode's false paths from the scan ports' retiming flops: on the final netlists of all levels, each scan input reaches only SI pins through its one falling-edge retiming flop, every SE follows `scan_en` through buffers alone, and every scan master stores D with SE low (passed on f1's netlists before the retiming stage, and on placed netlists with the retiming stage; `check-scan-isolation-planted` fails it on three planted faults) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the top and the partitions, and the PLL's views, in `build/handoff` |
 | `make picture-LEVEL` | the layout picture of a routed level in `doc/figures` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
