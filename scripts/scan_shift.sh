@@ -26,7 +26,7 @@ fail() {
 start=$(date +%s)
 
 # inputs and tools
-for tool in yosys verilator make g++; do
+for tool in yosys verilator make g++ tclsh; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 for netlist in "$top_netlist" "$tile_netlist" "$dequant_netlist"; do
@@ -37,6 +37,7 @@ done
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 sources="$root/tb/models/fakeram7_256x32.v $root/tb/models/fakeram_256x64.v $root/tb/models/fakeregfile_128x64.v
   $root/ip/npu_pll/npu_pll.v $root/tb/scan/asap7_icg.v $root/tb/scan/wge_scan.vlt $root/tb/scan/wge_scan_tb.sv"
+[ -s "$root/scripts/scan_chains.tcl" ] || fail "$root/scripts/scan_chains.tcl missing"
 for file in $sources; do
   [ -s "$file" ] || fail "$file missing"
 done
@@ -70,20 +71,17 @@ for master in $(comm -23 "$work/masters.txt" "$work/modelled.txt"); do
   echo "module $master; endmodule" >> "$work/physical.v"
 done
 
-# longest possible chain: every scan flop of one level
-top_flops=$(grep -cE '^ SDF[HL][A-Za-z0-9_]+ ' "$top_netlist")
-tile_flops=$(grep -cE '^ SDF[HL][A-Za-z0-9_]+ ' "$tile_netlist")
-dequant_flops=$(grep -cE '^ SDF[HL][A-Za-z0-9_]+ ' "$dequant_netlist")
-max_length=$top_flops
-for count in $tile_flops $dequant_flops; do
-  [ "$count" -gt "$max_length" ] && max_length=$count
-done
-say "scan flops: top $top_flops, tile $tile_flops (placed 4 times), dequantizer $dequant_flops"
+# scan flops of every chain, traced in the stitched netlists
+tclsh "$root/scripts/scan_chains.tcl" "$top_netlist" "$tile_netlist" "$dequant_netlist" "$work/chains.txt" \
+  "$work/chain_order.txt" > "$work/chains.log" 2>&1
+chains_status=$?
+tee -a "$log" < "$work/chains.log"
+[ $chains_status = 0 ] || fail "chain trace, see $work/chains.log"
 
 # The partitions are verilated as separate blocks and the C++ is built without optimization, because
 # the build takes far longer than the run.
 rm -rf "$work/obj"
-verilator --binary --timing --hierarchical -j 3 --timescale 1ns/1ps --top-module wge_scan_tb -Mdir "$work/obj" \
+verilator --binary --timing --hierarchical -j 2 --timescale 1ns/1ps --top-module wge_scan_tb -Mdir "$work/obj" \
   -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -fno-dfg \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" "$work/cells.v" "$work/physical.v" $sources \
   "$dequant_netlist" "$tile_netlist" "$top_netlist" > "$work/build.log" 2>&1 \
@@ -95,7 +93,7 @@ say "build: $((built - start)) s"
 # differs between them depends on state that neither the load nor a pin sets, which a four-state
 # simulation would show as X.
 for run in 0 1 2; do
-  timeout 1800 "$work/obj/Vwge_scan_tb" +max_length=$max_length +dump="$work/unload_$run.txt" \
+  timeout 1800 "$work/obj/Vwge_scan_tb" +chains="$work/chains.txt" +dump="$work/unload_$run.txt" \
     +verilator+rand+reset+$run +verilator+seed+7 > "$work/run_$run.log" 2>&1 &
 done
 wait
@@ -110,8 +108,19 @@ for run in 0 1 2; do
 done
 grep '^PLL clamp' "$work/run_0.log" | tee -a "$log"
 
-# start-state dependence and chain lengths against the scan flops of each level
-awk -v top=$top_flops -v tile=$tile_flops -v dequant=$dequant_flops '
+# Start-state dependence. A captured bit from SRAM read data is unknown, because the load does
+# not set the SRAM contents, so the tester masks it and it is counted apart.
+awk -v order="$work/chain_order.txt" '
+  BEGIN {
+    while ((status = (getline line < order)) > 0) {
+      split(line, field, " ")
+      from_memory[field[1] " " field[2]] = field[4]
+    }
+    if (status < 0) {
+      print "FAIL: cannot read " order
+      bad = 1
+    }
+  }
   FNR == NR { length_of[$1] = $2; bits[$1] = $3; power_up[$1] = $4; next }
   {
     if ($2 != length_of[$1]) {
@@ -128,9 +137,19 @@ awk -v top=$top_flops -v tile=$tile_flops -v dequant=$dequant_flops '
   END {
     for (key in unknown) {
       split(key, field, " ")
-      unknown_bits[field[1]]++
+      position = length_of[field[1]] - field[2] + 1
+      if (from_memory[field[1] " " position] == 1)
+        masked_bits[field[1]]++
+      else
+        unknown_bits[field[1]]++
     }
     for (chain = 0; chain < 16; chain++) {
+      if (!(chain in length_of)) {
+        printf "FAIL: chain %d: no unloaded data\n", chain
+        bad = 1
+      }
+      if (masked_bits[chain])
+        printf "chain %d: %d captured bits from SRAM read data depend on the start state (masked)\n", chain, masked_bits[chain]
       if (unknown_bits[chain]) {
         printf "FAIL: chain %d: %d unloaded bits depend on the start state (X)\n", chain, unknown_bits[chain]
         bad = 1
@@ -140,18 +159,7 @@ awk -v top=$top_flops -v tile=$tile_flops -v dequant=$dequant_flops '
         bad = 1
       }
     }
-    for (t = 0; t < 4; t++) {
-      sum = length_of[3 * t] + length_of[3 * t + 1] + length_of[3 * t + 2]
-      printf "u_tile%d chains: %d flops of %d\n", t, sum, tile
-      if (sum != tile) bad = 1
-    }
-    sum = length_of[12] + length_of[13]
-    printf "u_dequant chains: %d flops of %d\n", sum, dequant
-    if (sum != dequant) bad = 1
-    sum = length_of[14] + length_of[15]
-    printf "top chains: %d flops of %d\n", sum, top
-    if (sum != top) bad = 1
-    if (!bad) print "unloaded bits that depend on the start state: 0"
+    if (!bad) print "unloaded bits that depend on the start state, SRAM read data aside: 0"
     exit bad
   }' "$work/unload_0.txt" "$work/unload_1.txt" "$work/unload_2.txt" 2>&1 | tee -a "$log"
 [ "${PIPESTATUS[0]}" = 0 ] || status=1
