@@ -60,7 +60,7 @@
   },
   {
    "port": "test_clk",
-   "period_ns": null,
+   "period_ns": 10,
    "target_ns": 10
   }
  ],

@@ -202,8 +202,11 @@ module wge_tb;
   end
 
   // sampled mid-cycle, for the edge that follows
+  // In test mode the ring node runs from test_clk and ring_out carries shifted state.
   always @(negedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (test_mode) begin
+      receive_count = 0;
+    end else if (!ring_rst_n) begin
       receive_count = 0;
       if (ring_reset_edges >= 1 && ring_out_valid)
         fail("ring_out_valid high during ring_rst_n");
@@ -223,8 +226,14 @@ module wge_tb;
       fail("packet on ring_out cut short");
       receive_count = 0;
     end
-    if (ring_rst_n && $isunknown(ring_out_valid))
+    if (!test_mode && ring_rst_n && $isunknown(ring_out_valid))
       fail("ring_out_valid unknown");
+  end
+
+  // scan outputs are quiet outside test mode
+  always @(negedge ring_clk) begin
+    if (test_mode === 1'b0 && scan_out !== 16'h0)
+      fail($sformatf("scan_out %h outside test mode", scan_out));
   end
 
   // Every ring task starts and ends 2 ns after a ring_clk edge, so a flit driven now is
@@ -631,13 +640,13 @@ module wge_tb;
   // no port takes a transfer while the core is in reset
   // Registers power up in any state, so the check starts after time zero.
   always @(posedge op_tready or posedge grad_tvalid) begin
-    if (core_down && $realtime > 0.0)
+    if (core_down && !test_mode && $realtime > 0.0)
       fail("op_tready or grad_tvalid rose while the core is in reset");
   end
 
   always @(negedge rst_n) begin
     #0.01;
-    if (op_tready || grad_tvalid)
+    if (!test_mode && (op_tready || grad_tvalid))
       fail("op_tready or grad_tvalid not forced low by rst_n");
   end
 
@@ -735,10 +744,131 @@ module wge_tb;
     pll_start(17);
   endtask
 
+  // test mode at the scan ports
+  localparam real TEST_PERIOD = 10.0;
+  localparam int SCAN_WINDOW = 64;
+
+  // delays searched for, beyond the longest chain of the stitched netlist (1,754 scan flops)
+  localparam int SCAN_SEARCH = 1800;
+
+  localparam int SCAN_CYCLES = SCAN_SEARCH + SCAN_WINDOW;
+  localparam int TOP_FIRST_CHAIN = 11;
+
+  // One test_clk cycle. The retiming flops sample scan_in and move scan_out at the falling edge,
+  // so each bit is driven a quarter period before that edge and inverted a quarter period after it,
+  // and scan_out is strobed after each edge. A rising-edge sampler would take the inverted bit.
+  task automatic test_clock_cycle(input logic [15:0] bits, inout logic [15:0] after_fall, inout int early_changes);
+    test_clk = 1'b1;
+    #(TEST_PERIOD / 4.0);
+    if (clk_out !== 1'b1)
+      fail("clk_out does not follow test_clk in test mode");
+    if (scan_out !== after_fall) begin
+      early_changes++;
+      if (early_changes <= 3)
+        fail($sformatf("scan_out changed from %h to %h at a rising edge of test_clk", after_fall, scan_out));
+    end
+    scan_in = bits;
+    #(TEST_PERIOD / 4.0);
+    test_clk = 1'b0;
+    #(TEST_PERIOD / 4.0);
+    if (clk_out !== 1'b0)
+      fail("clk_out does not follow test_clk in test mode");
+    after_fall = scan_out;
+    scan_in = ~bits;
+    #(TEST_PERIOD / 4.0);
+  endtask
+
+  // A bit sampled at one falling edge is on scan_out after the N-th falling edge after it, for a
+  // chain of N scan flops, inverted when N is odd. A chain that is not stitched (the top's own in
+  // the RTL) has only the two retiming flops, one cycle and no inversion. The partitions' chains
+  // in their RTL drive 0, which leaves scan_out at 1.
+  task automatic run_scan_ports();
+    logic [15:0] driven [SCAN_CYCLES];
+    logic [15:0] strobed [SCAN_CYCLES];
+    logic [15:0] after_fall;
+    int early_changes;
+    int pulses_before;
+    string scan_report;
+
+    // entered and left with both resets asserted
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_in = 16'h0;
+    quiet_until = 0.0;
+    #(TEST_PERIOD / 4.0);
+    after_fall = scan_out;
+    early_changes = 0;
+    repeat (4) test_clock_cycle(16'h0, after_fall, early_changes);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // shift
+    for (int k = 0; k < SCAN_CYCLES; k++) begin
+      driven[k] = k < 16 ? 16'h5555 << (k % 2) : random_word();
+      test_clock_cycle(driven[k], after_fall, early_changes);
+      strobed[k] = after_fall;
+    end
+
+    // capture
+    scan_en = 1'b0;
+    pulses_before = int'(core_cycle);
+    test_clock_cycle(16'h0, after_fall, early_changes);
+    scan_en = 1'b1;
+    if (int'(core_cycle) - pulses_before != 1)
+      fail($sformatf("capture pulse gave %0d clk_out pulses, expected 1", int'(core_cycle) - pulses_before));
+    repeat (2) test_clock_cycle(16'h0, after_fall, early_changes);
+
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(TEST_PERIOD);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    quiet_until = NEVER;
+
+    scan_report = "";
+    for (int chain = 0; chain < 16; chain++) begin
+      int delay;
+      bit invert;
+      bit constant_one;
+      delay = 0;
+      for (int candidate = 1; candidate <= SCAN_SEARCH && delay == 0; candidate++) begin
+        bit follows;
+        invert = strobed[candidate][chain] ^ driven[0][chain];
+        follows = 1'b1;
+        for (int k = candidate; k < SCAN_CYCLES && follows; k++)
+          if (strobed[k][chain] !== (driven[k - candidate][chain] ^ invert))
+            follows = 1'b0;
+        if (follows)
+          delay = candidate;
+      end
+      scan_report = $sformatf("%s %0d%s", scan_report, delay, delay > 0 && invert ? " inverted" : "");
+      constant_one = 1'b1;
+      for (int k = 0; k < SCAN_CYCLES; k++)
+        if (strobed[k][chain] !== 1'b1)
+          constant_one = 1'b0;
+      if (delay == 0 && !(chain < TOP_FIRST_CHAIN && constant_one))
+        fail($sformatf("scan_out[%0d] does not follow scan_in[%0d] within %0d cycles", chain, chain, SCAN_SEARCH));
+      else if (delay == 1 && invert)
+        fail($sformatf("scan_out[%0d] follows scan_in[%0d] inverted after one cycle", chain, chain));
+      else if (delay > 1 && invert != bit'(delay % 2))
+        fail($sformatf("scan_out[%0d] follows scan_in[%0d] after %0d cycles, %s", chain, chain, delay,
+                       invert ? "inverted" : "not inverted"));
+    end
+    if (early_changes > 0)
+      fail($sformatf("scan_out changed at %0d rising edges of test_clk", early_changes));
+    $display("scan_out delays in test_clk cycles, 0 where held at 1:%s", scan_report);
+  endtask
+
   // runs
 
   task automatic run_smoke();
     load_case("smoke");
+    run_scan_ports();
+    @(posedge ring_clk);
+    #2.0;
     power_up();
     counters_check();
     stream_segments(0, 0);
