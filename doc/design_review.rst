@@ -334,5 +334,5 @@ ps, and the hold they take from the SRAM inputs is what ``MACRO_HOLD_UNCERTAINTY
 not yet run to sign-off. The derates are symmetric, so the mean of early and late is the tree's own
 delay and the budget may use it. The 10% derate on typical-only views reaches no clock stage,
 because the SRAM clock pins are driven by standard cells, and the 10% that the top's constraints also
-give the partitions' views only adds pessimism on their output paths. ``clk_out`` leaves after the lock gate
-as R8 requires, and f1 measured it at 177.3 ps at SS and 91.9 ps at FF.
+give the partitions' views only adds pessimism on their output paths. ``clk_out`` leaves after the
+lock gate as R8 requires, and f1 measured it at 177.3 ps at SS and 91.9 ps at FF.
