@@ -168,8 +168,8 @@ it. Runs are those of the testbench, described in the specification, section Ver
        block.
      - reset_engine
 
-Rows C1 to C10 come from a review of the core clock plan of the specification, section Clock tree, at
-commit 4c900e0 (4c900e0452835af8f131ed5ae2ac31650b494b83). It was made from the engine's requirements,
+Rows C1 to C10 come from a review of the core clock plan of the specification, section Clock tree, and
+of the tree scripts as they stand at commit 97d9797. It was made from the engine's requirements,
 the plan, the specification and the flow scripts that build the tree, by working both modes, both
 corners, the SRAMs and register files, the top's port registers and clock gates, the partition taps,
 on-chip variation, the tree stage's estimate against the routed tree, the partition views against the
