@@ -105,6 +105,32 @@ picture-placed-%: place-%
 picture-%: gds-%
 	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py $(call results,$*)/6_final.odb doc/figures/$*_routed.png $(call layout_lefs,$*)
 
+# Pictures of the top's design and clock tree (scripts/design_dump.py and
+# design_picture.py). They are drawn from the final databases as they stand
+# and never start the flow, and PICTURE_BUILD can point at another run's
+# build folder. RUN names that run in the titles.
+PICTURE_BUILD ?= build
+picture_results = $(PICTURE_BUILD)/$(1)/results/asap7/$(1)/base
+picture_inputs = $(addprefix $(call picture_results,wge_top)/6_final.,odb sdc spef) \
+	$(call picture_results,wge_tile)/6_final.odb $(call picture_results,wge_dequant)/6_final.odb \
+	ip/npu_pll/npu_pll_ss.lib $(call picture_results,wge_tile)/wge_tile_ss.lib $(call picture_results,wge_dequant)/wge_dequant_ss.lib
+picture_cell_libs = $(shell $(call orfs,wge_top) print-WC_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^[A-Z_]*: //p')
+
+.PHONY: picture-design picture-clock
+picture-design: $(picture_inputs)
+	@test -n "$(RUN)" || { echo "picture-design: RUN must name the run that is drawn (RUN=f1)"; exit 1; }
+	@test -n "$(picture_cell_libs)" || { echo "picture-design: the flow names no SS cell Liberty"; exit 1; }
+	@mkdir -p build/pictures
+	openroad -python -no_splash -exit -threads 2 scripts/design_dump.py $(call picture_results,wge_top) \
+		$(call picture_results,wge_tile) $(call picture_results,wge_dequant) build/pictures/wge_top.json \
+		$(picture_cell_libs) $(filter %.lib,$(picture_inputs))
+	$(or $(PYTHON_EXE),python3) scripts/design_picture.py build/pictures/wge_top.json \
+		doc/figures/wge_top_design.png doc/figures/wge_top_clock.png $(RUN)
+
+# Without a recipe of its own, picture-% would take clock for a level.
+picture-clock: picture-design
+	@:
+
 # Hand-off views for chip integration, taken from the results that sign-off
 # read. The target builds nothing of the flow, since a rebuild would give
 # views that were never signed off. check-handoff compares every view with
