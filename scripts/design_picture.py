@@ -229,7 +229,7 @@ for sink in partition_pins:
     trunk_pins.insert(square(*sink["at"], 3.6))
 
 legend = Legend(picture)
-legend.column(0, "Partitions and macros")
+legend.column(0, "Partitions, macros, trunk")
 legend.row("partition", lambda x, y: partition_fill.insert(square(x, y, 3.6)))
 for master, (label, _) in macro_styles.items():
     legend.row(f"{label} ({macro_counts[master]})", lambda x, y, m=master: macro_shapes[m].insert(square(x, y, 3.6)))
