@@ -368,3 +368,47 @@ and DRC counts are not available before routing ("-").
      - 37,923
      - 5,888
      - `sixth pass <top_sixth_pass.rst>`_
+   * - t7
+     - wge_top
+     - clock tree stage on f1's placement, trials of the tree scripts at fce71e9 to 2cef3ed, 3 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `seventh pass <top_seventh_pass.rst>`_
+   * - f2
+     - wge_tile, wge_dequant
+     - GDS, sign-off (tile PASS; dequantizer FAIL on clock slew, 65.1 ps at TT on 2 pins), in one make signoff from a fresh clone at fce71e9, stopped at the top's global route
+     - +97.6, +76.4
+     - 0
+     - +5.7, +3.7
+     - 0
+     - 0
+     - 26,932, 34,173
+     - 3,534, 4,900
+     - `seventh pass <top_seventh_pass.rst>`_
+   * - f3
+     - wge_tile
+     - GDS, sign-off (PASS), in one make signoff from a fresh clone at 2cef3ed
+     - +97.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 26,894
+     - 3,532
+     - `seventh pass <top_seventh_pass.rst>`_
+   * - f3
+     - wge_dequant
+     - GDS, sign-off (PASS), in the same run
+     - +75.9
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 34,098
+     - 4,895
+     - `seventh pass <top_seventh_pass.rst>`_

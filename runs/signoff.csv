@@ -2,33 +2,33 @@ name,figure,value
 wge_dequant,bench_cycles,16797
 wge_dequant,bench_macs_per_cycle,96
 wge_dequant,bench_tile_columns,6
-wge_dequant,cell_area_um2,4922.81
+wge_dequant,cell_area_um2,4895.45
 wge_dequant,core_area_um2,9896.32
 wge_dequant,die_area_um2,10007.7
 wge_dequant,excepted_endpoints,0
 wge_dequant,exceptions,2
-wge_dequant,hold_slack_ns,0.003487
+wge_dequant,hold_slack_ns,0.00486
 wge_dequant,period_ns,1.176
-wge_dequant,power_mw,19.9844
-wge_dequant,setup_slack_ns,0.063198
+wge_dequant,power_mw,19.9506
+wge_dequant,setup_slack_ns,0.075888
 wge_dequant,synth_cells,31457
 wge_dequant,timed_endpoints,21796
-wge_dequant,wire_length_um,147785
+wge_dequant,wire_length_um,147305
 wge_tile,bench_cycles,16797
 wge_tile,bench_macs_per_cycle,96
 wge_tile,bench_tile_columns,6
-wge_tile,cell_area_um2,3512.99
+wge_tile,cell_area_um2,3531.71
 wge_tile,core_area_um2,10166.6
 wge_tile,die_area_um2,10276
 wge_tile,excepted_endpoints,0
 wge_tile,exceptions,2
-wge_tile,hold_slack_ns,0.00493
+wge_tile,hold_slack_ns,0.005194
 wge_tile,period_ns,1.176
-wge_tile,power_mw,24.0187
-wge_tile,setup_slack_ns,0.098126
+wge_tile,power_mw,24.0514
+wge_tile,setup_slack_ns,0.097848
 wge_tile,synth_cells,25562
 wge_tile,timed_endpoints,10380
-wge_tile,wire_length_um,111939
+wge_tile,wire_length_um,112482
 wge_top,bench_cycles,16797
 wge_top,bench_macs_per_cycle,96
 wge_top,bench_tile_columns,6
