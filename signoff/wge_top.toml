@@ -84,6 +84,13 @@ to = ["u_clocking.u_ring_reset_sync.meta", "u_clocking.u_ring_reset_sync.release
 reason = "ring_rst_n is asynchronous and reaches the ring logic through a reset synchronizer on the ring clock, asserted at once and released after two ring edges."
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_scan_ports.gen_bit*.u_in_flop"]
+reason = "The scan inputs carry no data in the functional mode, which holds scan_en at 0, and the constraints bound them like an asynchronous input. Each reaches only its retiming flop, whose output goes only to the scan input of its chain's first scan flop, and scan_en at 0 keeps that flop on its functional input, so a value that the retiming flop takes while its input moves reaches no other register. make check-scan-isolation proves that structure on the final netlists."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_core_registers.read_data"]
 to = ["u_ring_node.u_ring_registers.response_data"]

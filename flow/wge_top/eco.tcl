@@ -1,5 +1,5 @@
 # ECO, step 3 of 3 (Makefile, eco-wge_top): hold on the routed top, in both
-# modes, with the routing's own parasitics, and the changed nets routed
+# modes, with the routing's own parasitics, and every signal net routed
 # again.
 #
 # The clock tree stage repairs hold with its clock wire estimate, and the
@@ -44,6 +44,30 @@ foreach corner $::env(CORNERS) {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# wires off before the repairs
+# Every signal net is routed again after the repairs (below), so the wires
+# and guides go first. With them in place, the resizer of this OpenROAD
+# legalizes and routes its changes globally in the routed layout, and in run
+# f3 that stopped the shift-mode repair after 19 buffers with GRT-0232
+# (routing congestion too high). A trial on f3's routed top with the wires
+# and guides removed ran both repairs to their end (1,023 and 137 buffers).
+# The timer keeps the routed parasitics read above; nets that the repairs
+# change are estimated from placement until they are routed again.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+  $net clearGuides
+}
+est::set_parasitics_src placement
+utl::report "ECO: wires and guides of $unwired nets removed"
 
 # margins over sign-off's bar of 0: new buffers' nets are estimated until
 # they are routed, and every net is routed again after the repair. In run
@@ -191,25 +215,13 @@ foreach name [dict keys $before] {
 utl::report "ECO: $changed_insts cells new, grown or moved, $removed removed, on [dict size $nets] nets"
 
 # routing again
-# Every signal net is routed again, globally and in detail, as in the route
-# stage. Two trials on the routed tile that rerouted only the changed nets
+# Every signal net is routed again (their wires went before the repairs),
+# globally and in detail, as in the route stage. Two trials on the routed tile that rerouted only the changed nets
 # (global_route -start_incremental and -end_incremental, then
 # detailed_route on the kept wires) left about 200 markers, most between
 # clock nets and the supply rails, that 64 iterations did not clear, and
 # stopped twice on a pin without an access point (DRT-1231).
 check_placement -verbose
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-utl::report "ECO: wires of $unwired nets removed"
 set access_args ""
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
