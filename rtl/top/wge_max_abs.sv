@@ -124,7 +124,6 @@ module wge_max_abs (
 
   // the compared entry is always rewritten, with the larger value
   logic [3:0][7:0] write_enable;
-  logic [3:0][7:0] entry_clk;
 
   for (genvar t = 0; t < 4; t++) begin : gen_bank
     logic [30:0] bank_data;
@@ -132,22 +131,37 @@ module wge_max_abs (
     assign bank_data = write_valid ? write_value : updated[t];
 
     for (genvar i = 0; i < 8; i++) begin : gen_entry
-      logic [30:0] maximum_q;
+      wire [30:0] entry_q;
 
       assign write_enable[t][i] = compare_select_q[i] || (write_valid && write_channel == 5'(8*t + i));
 
-      wge_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (write_enable[t][i]),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk[t][i])
-      );
+      // One clock gate for each quarter of the entry's bits, all on the same enable. The entries are
+      // placed bit-sliced beside the bank data that they take, so one entry's 31 registers span the
+      // whole maxima block (about 55 x 120 um in run f3), and a single gate's leaves were long enough
+      // that the wire set their clock slew (specification, section Clock tree). A quarter's registers
+      // lie together, and its gate is placed among them.
+      for (genvar q = 0; q < 4; q++) begin : gen_quarter
+        localparam int Low = 8 * q;
+        localparam int Width = (q == 3) ? 7 : 8;
 
-      always_ff @(posedge entry_clk[t][i]) begin
-        maximum_q <= bank_data;
+        logic             quarter_clk;
+        logic [Width-1:0] maximum_q;
+
+        wge_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write_enable[t][i]),
+          .test_enable (scan_en),
+          .gated_clk   (quarter_clk)
+        );
+
+        always_ff @(posedge quarter_clk) begin
+          maximum_q <= bank_data[Low +: Width];
+        end
+
+        assign entry_q[Low +: Width] = maximum_q;
       end
 
-      assign maximum[8 * t + i] = maximum_q;
+      assign maximum[8 * t + i] = entry_q;
     end
   end
 
