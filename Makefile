@@ -68,8 +68,9 @@ gds-%: route-%
 
 # The top's ECO on its routed database (flow/wge_top/eco.tcl): clock
 # drivers sized against clock slew at TT, then hold repaired in both modes
-# with the parasitics extracted from the routing, and the changed nets
-# routed again. Its result replaces the route stage's database for the finish.
+# (shift mode in a session of its own, flow/wge_top/eco_shift.tcl, which
+# eco.tcl starts) with the parasitics extracted from the routing, and every
+# signal net routed again. Its result replaces the route stage's database for the finish.
 eco_inputs = $(wildcard flow/wge_top/eco*.tcl) flow/wge_top/cts_hold_legalize.tcl flow/lib/open_gate.tcl
 eco_results = $(call results,wge_top)
 eco-wge_top: route-wge_top

@@ -9,86 +9,50 @@
 # of the routed layout). Shift mode is not repaired before this step (see
 # config.mk), and sign-off read -27.6 ps at SS there on three chain hops.
 # Here the routed layout's extracted parasitics (eco_extract.tcl) are read
-# at both corners, hold is repaired in shift mode and then in the
-# functional mode, each with a margin, and only the new and grown cells move.
-# Every signal net is then routed again, globally and in detail, with
-# antenna repair as in the route stage, and the fill goes in.
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
+# at both corners, hold is repaired in shift mode (in a session of its own,
+# eco_shift.tcl) and then in the functional mode, each with a margin, and
+# only the new and grown cells move. Every signal net is then routed again,
+# globally and in detail, with antenna repair as in the route stage, and the
+# fill goes in.
 
-# clock gates held open in shift mode
-# Without the library copies the timer clocks none of the top's registers in
-# shift mode beyond the ones on the ring tree: the lock gate's enable is
-# constant 0 there and its GCLK is taken as 0, and every gate with SE at 1
-# passes no rising edge. The flat check of f1's databases with every
-# register clocked found shift hold at -55.3 ps at FF on 140 endpoints that
-# this repair had not seen.
-source flow/lib/open_gate.tcl
-set open_gate_cells 0
-foreach corner $::env(CORNERS) {
-  set key [string toupper $corner]_LIB_FILES
-  set ::env($key) [lmap library $::env($key) {open_gate_library $library $::env(OBJECTS_DIR)/open_gate_$corner}]
-}
-utl::report "ECO: $open_gate_cells clock gates read with their open-gate arcs and function"
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
-if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
-  source $::env(PLATFORM_DIR)/derate.tcl
-}
-source $::env(LAYER_PARASITICS_FILE)
-set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
+# shift mode, in a session of its own (eco_shift.tcl)
+# It runs every time, since it starts from this step's first database.
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/wge_top/eco_shift.tcl >@ stdout 2>@ stderr
+set ::eco_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
+set ::eco_split_nets 1
+source flow/wge_top/eco_session.tcl
 
-# wires off before the repairs
-# Every signal net is routed again after the repairs (below), so the wires
-# and guides go first. With them in place, the resizer of this OpenROAD
-# legalizes and routes its changes globally in the routed layout, and in run
-# f3 that stopped the shift-mode repair after 19 buffers with GRT-0232
-# (routing congestion too high). A trial on f3's routed top with the wires
-# and guides removed ran both repairs to their end (1,023 and 137 buffers).
-# The timer keeps the routed parasitics read above; nets that the repairs
-# change are estimated from placement until they are routed again.
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+# The extracted parasitics still describe the nets that the shift-mode
+# repair split, so every net of a cell that it added is estimated again.
+set before {}
+set file [open $::env(RESULTS_DIR)/5_4_eco_before.txt]
+foreach line [split [read $file] \n] {
+  if {$line eq "" || [string match #* $line]} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-  $net clearGuides
+  set fields [split $line " "]
+  dict set before [join [lrange $fields 0 end-4] " "] [lrange $fields end-3 end]
 }
-est::set_parasitics_src placement
-utl::report "ECO: wires and guides of $unwired nets removed"
-
-# margins over sign-off's bar of 0: new buffers' nets are estimated until
-# they are routed, and every net is routed again after the repair. In run
-# e1 a margin of 5 ps left functional hold at 5.0 ps in this reading and at
-# -9.2 ps in sign-off's (FF, two endpoints), so the margin covers that 14 ps
-# shift (ECO_HOLD_MARGIN, in ps, sets another for a trial run).
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
-set max_buffer_percent 3
-
-proc hold_report {label} {
-  set slack [worst_slack -min]
-  set count [sta::endpoint_violation_count min]
-  utl::report [format "%s: worst hold slack %.1f ps, %d endpoints under 0" $label $slack $count]
-}
-
-# cells as they stand, to find what the ECO adds, grows or moves
-remove_fillers
-set before {}
+close $file
+set estimated {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $estimated [$net getName]]} {
+      dict set estimated [$net getName] 1
+      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        utl::error FLW 35 "ECO: pin [$inst getName]/[[$iterm getMTerm] getName] of the shift-mode repair is not found in the timer"
+      }
+      est::estimate_parasitic_net [get_nets -of_objects $pin]
+    }
+  }
 }
+utl::report "ECO: [dict size $estimated] nets of the shift-mode repair's cells estimated from placement"
+
 set grown {}
 set file [open $::env(RESULTS_DIR)/5_4_eco_clock.txt]
 # split by hand: the database's names hold backslashes, which a Tcl list
@@ -102,37 +66,8 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# shift mode first
-# The constraints are read as the clock tree stage reads them for its
-# shift-mode repair (flow/lib/cts_repair.tcl): port delays count from the
-# clock's source, since OpenSTA cannot delete an input delay with a
-# reference pin (a trial that read the functional constraints first
-# crashed when their clocks were deleted), and port paths are left out of
-# this repair; sign-off found no port among run d1's shift misses. Case
-# analysis stays as the constraints set it, and the library copies above
-# let the clock through the gates that SE holds open.
-set ::clock_tree_built 0
-source [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
-set_propagated_clock [all_clocks]
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-hold_report "shift mode before the ECO"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
-hold_report "shift mode after its repair"
-
-# functional mode, with the route stage's constraints; the shift
-# constraints' exceptions all name its clocks, and go with them
-foreach clock [all_clocks] {
-  if {[get_property $clock is_generated]} {
-    delete_generated_clock $clock
-  }
-}
-delete_clock [all_clocks]
-foreach port [all_inputs] {
-  catch {unset_case_analysis $port}
-}
-unset_path_exceptions -hold -from [all_inputs]
-unset_path_exceptions -hold -to [all_outputs]
+# functional mode, with the route stage's constraints
+set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
 hold_report "functional mode before its repair"
@@ -148,6 +83,12 @@ utl::report [format "functional mode: worst setup slack %.1f ps" [worst_slack -m
 # parasitics are repaired here (clock nets are left to eco_clock.tcl).
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 utl::report [format "functional mode after the slew repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
+  [worst_slack -max] [worst_slack -min]]
+# The slew repair's buffers take hold margin back (a trial on run f3's
+# routed top: 27 buffers on 22 nets left functional hold at +0.6 ps), so
+# hold is repaired once more after it.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
+utl::report [format "functional mode after the last hold repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [worst_slack -max] [worst_slack -min]]
 
 # placement

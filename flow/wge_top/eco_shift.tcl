@@ -1,0 +1,67 @@
+# ECO, step 3 of 3, first session (started by eco.tcl): hold in shift mode on
+# the routed top, with the routing's own parasitics.
+#
+# Shift mode has a session of its own because its constraints are read as
+# sign-off reads them, with the port delays counted from a register's
+# arrival (-reference_pin), and OpenSTA stops (std::runtime_error, signal 6)
+# once the clocks of such constraints are deleted, even after
+# unset_input_delay (a trial on run f3's routed top). The functional session
+# (eco.tcl) then starts afresh. The scan inputs go through falling-edge
+# retiming flops (rtl/top/wge_scan_ports.sv), whose hold against the port
+# budget only this reading times: with the delays counted from the clock's
+# source, as before, the scan ports had to be left out of the repair.
+set ::eco_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+source flow/wge_top/eco_session.tcl
+
+# wires off before the repairs
+# Every signal net is routed again after the repairs (eco.tcl), so the wires
+# and guides go first. With them in place, the resizer of this OpenROAD
+# legalizes and routes its changes globally in the routed layout, and in run
+# f3 that stopped the shift-mode repair after 19 buffers with GRT-0232
+# (routing congestion too high). A trial on f3's routed top with the wires
+# and guides removed ran both repairs to their end (1,023 and 137 buffers).
+# The timer keeps the routed parasitics read in eco_session.tcl.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+  $net clearGuides
+}
+utl::report "ECO: wires and guides of $unwired nets removed"
+
+# cells as they stand, for eco.tcl to find what the ECO adds, grows or moves
+# One cell a line: name, master, x, y and placement status, split by eco.tcl
+# at its last four spaces (the database's names hold backslashes, which a
+# Tcl list would take as escapes).
+remove_fillers
+set file [open $::env(RESULTS_DIR)/5_4_eco_before.txt w]
+puts $file "# written by flow/wge_top/eco_shift.tcl: the top's cells before the ECO's repairs"
+foreach inst [$block getInsts] {
+  puts $file "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation] " "] [$inst getPlacementStatus]"
+}
+close $file
+
+# shift mode
+# The constraints are read as the functional stages read theirs after the
+# tree, with each port delay counted from the register chosen at the mean
+# arrival of test_clk. Case analysis stays as the constraints set it, and the
+# library copies let the clock through the gates that SE holds open. The
+# scan ports are repaired with the registers; every other port takes its
+# hold from the functional session, whose minimum budgets are the same.
+set ::clock_tree_built 1
+source [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+set_propagated_clock [all_clocks]
+set other_inputs [lmap port [all_inputs] {expr {[string match {scan_in*} [get_full_name $port]] ? [continue] : $port}}]
+set other_outputs [lmap port [all_outputs] {expr {[string match {scan_out*} [get_full_name $port]] ? [continue] : $port}}]
+set_false_path -hold -from $other_inputs
+set_false_path -hold -to $other_outputs
+hold_report "shift mode before the ECO"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
+hold_report "shift mode after its repair"
+write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
