@@ -58,6 +58,7 @@
    "rtl/top/wge_ring_registers.sv",
    "rtl/top/wge_ring_transport.sv",
    "rtl/top/wge_scale_register.sv",
+   "rtl/top/wge_scan_ports.sv",
    "rtl/top/wge_stats.sv",
    "rtl/top/wge_top.sv",
    "ip/npu_pll/npu_pll_stub.v",
