@@ -790,7 +790,11 @@ module wge_tb;
     int pulses_before;
     string scan_report;
 
-    // entered and left with both resets asserted
+    // Entered and left with both resets asserted. rst_n stays asserted throughout: the top's RTL has
+    // no chains, so with its core reset released it would run on the partitions' shifted state, and
+    // with a partition's stitched netlist in place its FIFO checks then fired (run f4, tile gate
+    // simulation: push into a full fifo in the drain arbiter's skid). Scan flops shift with it held,
+    // since none has an asynchronous reset.
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     test_mode = 1'b1;
@@ -801,7 +805,6 @@ module wge_tb;
     after_fall = scan_out;
     early_changes = 0;
     repeat (4) test_clock_cycle(16'h0, after_fall, early_changes);
-    rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
     // shift
