@@ -472,6 +472,42 @@ foreach iterm [$ring_root getITerms] {
 }
 delay_loads [$ring_root getName] $ring_loads $target ring_mean
 
+# ring tree in shift mode
+# Both clock muxes take test_clk on their B1 pins in shift mode, but the
+# ring tree is balanced above from ring_clk and the core's from the PLL
+# output, so in shift mode the two trees start from the muxes' other legs.
+# In run f3 the ring node's registers were the earliest sinks in shift mode
+# (489.6 ps at SS, against 503.6 ps in func mode; review finding C6). The
+# change of each mux output's arrival between the modes is measured here
+# with test_clk made a clock of the session for the moment (test_mode's
+# case analysis lifted), and the ring mux's test_clk leg gets the delay
+# that brings the ring's change up to the core's.
+proc mux_arrival {clock mux} {
+  sta::worst_slack_cmd max
+  set latency [clock_latency [get_pins $mux/Y] $clock]
+  if {$latency eq ""} {
+    utl::error FLW 36 "$clock does not reach $mux/Y"
+  }
+  return $latency
+}
+set core_mux u_clocking/u_core_clock_mux/u_mux
+set ring_mux u_clocking/u_ring_clock_mux/u_mux
+set core_func [mux_arrival core_clk $core_mux]
+set ring_func [mux_arrival ring_clk $ring_mux]
+unset_case_analysis [get_ports test_mode]
+create_clock -name shift_probe -period 10000 [get_ports test_clk]
+set_propagated_clock [get_clocks shift_probe]
+set core_shift [mux_arrival shift_probe $core_mux]
+set ring_shift [mux_arrival shift_probe $ring_mux]
+set shortfall [expr {($core_shift - $core_func) - ($ring_shift - $ring_func)}]
+utl::report [format "shift mode: core mux %.1f ps after func mode, ring mux %.1f ps, ring leg short by %.1f ps" \
+  [expr {$core_shift - $core_func}] [expr {$ring_shift - $ring_func}] $shortfall]
+set test_leg [get_full_name [get_nets -of_objects [get_pins $ring_mux/B1]]]
+delay_loads $test_leg [list $ring_mux/B1] [expr {$ring_shift + $shortfall}] [list mux_arrival shift_probe $ring_mux]
+utl::report [format "shift mode: ring mux %.1f ps after func mode" [expr {[mux_arrival shift_probe $ring_mux] - $ring_func}]]
+delete_clock [get_clocks shift_probe]
+set_case_analysis 0 [get_ports test_mode]
+
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 utl::report [format "ring registers %.1f ps" [ring_mean]]
 foreach entry $::partition_clocks {
