@@ -8,32 +8,3 @@ foreach port {scan_en test_mode} {
     insert_buffer -net $port -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_buffer -net_name ${port}_buffered
   }
 }
-
-# test_clk is the clock of the shift mode, and the functional constraints
-# hold it idle, so buffer_ports gives it a BUFx2 like a data input, which
-# the placer puts beside the clock muxes. The port's external driver then
-# drives the 41 um from the pin, and in run f4's tree stage test_clk's edge
-# reached the core clock mux output 64.5 ps later in shift mode than the PLL
-# output's does in func mode (review finding C1). The buffer goes to the pin
-# as a BUFx6f, which drives the wire instead: the same database with that
-# buffer there read 39.4 ps (BUFx4 52.0, BUFx12f 40.0, the port unbuffered
-# 49.4). Detailed placement legalizes it.
-set block [ord::get_db_block]
-set test_clk [$block findBTerm test_clk]
-if {$test_clk ne "NULL"} {
-  set loads [lmap iterm [[$test_clk getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    utl::error FLW 37 "test_clk drives [llength $loads] pins, not one port buffer"
-  }
-  set buffer [[lindex $loads 0] getInst]
-  $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
-  set pin [$test_clk getBBox]
-  set core [$block getCoreArea]
-  set width [[$buffer getMaster] getWidth]
-  set height [[$buffer getMaster] getHeight]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2 - $width / 2, [$core xMin]), [$core xMax] - $width)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  utl::report "test_clk: port buffer [$buffer getName] at the pin as BUFx6f"
-}

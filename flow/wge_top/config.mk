@@ -43,6 +43,7 @@ export PRE_FLOORPLAN_TCL = flow/wge_top/outline.tcl
 export POST_MACRO_PLACE_TCL = flow/wge_top/clock.tcl
 export PDN_TCL = flow/wge_top/pdn.tcl
 export POST_PDN_TCL = flow/wge_top/pdn_finish.tcl
+export PRE_RESIZE_TCL = flow/wge_top/place_ports.tcl
 
 # placement
 # Repair buffers long wires where the wire runs, which is over a partition
