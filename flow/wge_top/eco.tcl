@@ -71,7 +71,7 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
 hold_report "functional mode before its repair"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
+eco_hold_repair "functional mode" $max_buffer_percent
 hold_report "functional mode after its repair"
 utl::report [format "functional mode: worst setup slack %.1f ps" [worst_slack -max]]
 
@@ -87,7 +87,7 @@ utl::report [format "functional mode after the slew repair: worst setup slack %.
 # The slew repair's buffers take hold margin back (a trial on run f3's
 # routed top: 27 buffers on 22 nets left functional hold at +0.6 ps), so
 # hold is repaired once more after it.
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
+eco_hold_repair "functional mode" $max_buffer_percent
 utl::report [format "functional mode after the last hold repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [worst_slack -max] [worst_slack -min]]
 

@@ -55,6 +55,19 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 set max_buffer_percent 3
 
+# A repair that reaches its buffer limit (RSZ-0060) leaves its misses to the
+# reports and sign-off instead of stopping the ECO: in run f4 the shift-mode
+# repair reached 3% with the scan inputs' retiming flops at -33.2 ps, and the
+# ECO, its routing and the top's sign-off did not run.
+proc eco_hold_repair {label percent} {
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $percent -verbose} message]} {
+    if {![string match *RSZ-0060* $message] && ![string match {*Max buffer count*} $message]} {
+      error $message
+    }
+    utl::warn FLW 38 "$label: hold repair stopped at its buffer limit of $percent%"
+  }
+}
+
 proc hold_report {label} {
   set slack [worst_slack -min]
   set count [sta::endpoint_violation_count min]

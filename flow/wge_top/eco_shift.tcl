@@ -62,6 +62,9 @@ set other_outputs [lmap port [all_outputs] {expr {[string match {scan_out*} [get
 set_false_path -hold -from $other_inputs
 set_false_path -hold -to $other_outputs
 hold_report "shift mode before the ECO"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent -verbose
+# The scan inputs' retiming flops come on top of the chains' hops here, and
+# in run f4 the repair reached 3% (1,245 buffers) with them at -33.2 ps, so
+# this mode may use 5%.
+eco_hold_repair "shift mode" 5
 hold_report "shift mode after its repair"
 write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
