@@ -30,3 +30,16 @@ if {$test_clk ne "NULL"} {
   $buffer setPlacementStatus PLACED
   utl::report "test_clk: port buffer [$buffer getName] at the pin as BUFx6f"
 }
+
+# scan outputs
+# Each scan output is driven by the AND with test_mode that keeps it at 0
+# outside test mode (rtl/top/wge_scan_ports.sv), and the functional
+# constraints hold test_mode at 0, so buffer_ports leaves these outputs
+# constant and unbuffered. Sign-off of run f4 failed them (16 ports meet
+# logic with no buffer or pad between), so each gets a buffer here.
+foreach port [get_ports {scan_out[*]}] {
+  set name [get_full_name $port]
+  set suffix [string map {[ _ ] {}} $name]
+  insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R -buffer_name ${suffix}_port_buffer -net_name ${suffix}_port
+}
+utl::report "scan outputs buffered: [llength [get_ports {scan_out[*]}]]"
