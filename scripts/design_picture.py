@@ -175,6 +175,7 @@ units = [
     ("gen_error_bus[*]", ["gen_error_bus"], 0x76b7b2),
     ("gen_drain_bus[*]", ["gen_drain_bus"], 0x9c755f),
     ("u_spine_*, u_end_*, gen_release", ["u_spine_", "u_end_", "gen_release"], 0x8cd17d),
+    ("u_scan_ports", ["u_scan_ports"], 0x17becf),
     ("hold buffers", ["hold buffers"], 0xd2d2d2),
     ("port and repair buffers", ["other buffers"], 0x8f8f8f),
     ("clock tree cells", ["clock tree"], 0x202020),
