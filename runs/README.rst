@@ -412,3 +412,47 @@ and DRC counts are not available before routing ("-").
      - 34,098
      - 4,895
      - `seventh pass <top_seventh_pass.rst>`_
+   * - f4
+     - wge_tile
+     - GDS, sign-off (PASS, after the bench fixes of 47aeb0c and 560d44e), in one make signoff from a fresh clone finished at 29cc986
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `eighth pass <top_eighth_pass.rst>`_
+   * - f4
+     - wge_dequant
+     - GDS, sign-off (PASS), in the same run
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `eighth pass <top_eighth_pass.rst>`_
+   * - f4
+     - wge_top
+     - GDS with the two-session ECO, sign-off (FAIL: clock slew on 4 pins, scan enable slew, scan output buffers, a tool item in shift mode, two stale pending rows; IR a tool item), checks (flat timing and clock latency fail)
+     - +50.8
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 38,313
+     - 5,997
+     - `eighth pass <top_eighth_pass.rst>`_
+   * - t8
+     - wge_top
+     - clock tree stage on f4's placement with the shift-mode entry (C1, C6), 3 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `eighth pass <top_eighth_pass.rst>`_
