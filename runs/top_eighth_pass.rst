@@ -280,7 +280,12 @@ What failed::
    fail endpoints/shift: 16 endpoints are unconstrained: scan_out[0], scan_out[10], ...
    fail drop/VSS: 2.0329 % (at most 1.7), 12.8 mV at u_tile1 (67.59, 55.917)
 
-- Hold and port skew pass, so their pending rows go.
+- Hold and port skew pass, so their pending rows go. With the pending list
+  of d26bd3f (cherry-picked onto branch ``f4`` as f6e6d68), ``signoff run
+  signoff/wge_top.toml --record`` on the same database in f4's folder::
+
+     SIGNOFF OPEN wge_top (not signed off): 25 passed; open: ir, clocks, electrical, constrained; not applicable: frozen, antenna, rebuilt, faults, record
+
 - The scan outputs are driven by their AND gates with ``test_mode``; the
   functional constraints make them constant, and ``buffer_ports`` leaves
   them unbuffered. The top's placement now buffers them (61d8704).

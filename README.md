@@ -28,7 +28,7 @@ fresh clone, started at 188b14d and finished at 29cc986 on branch `f4` in the sa
 every stage whose inputs were unchanged (the record gives the two moves and why). Both partitions
 pass their full sign-off (`SIGNOFF PASS`, 28 checks each). The top now finishes: the ECO repaired hold
 in both modes (shift mode in a session of its own, with the scan ports timed against their budget),
-routed every net again and went to GDS. The top's sign-off reads `SIGNOFF FAIL` in f4's own run, where two pending rows had nothing failing under them any more (hold and port skew, removed since), and leaves these misses open:
+routed every net again and went to GDS. The top's sign-off read `SIGNOFF FAIL` in f4's own run, where two pending rows had nothing failing under them any more (hold and port skew). With them removed (d26bd3f, on branch `f4` as f6e6d68), sign-off of the same database reads `SIGNOFF OPEN wge_top (not signed off): 25 passed; open: ir, clocks, electrical, constrained`, and these misses stay open:
 clock slew 66.1 ps on 4 of 8,606 pins at TT (f3 without the ECO: 116 pins), signal slew of 328.1 ps
 on 11 scan enable pins at SS, the 16 scan outputs without a port buffer, the scan outputs
 unconstrained in shift mode by sign-off's timer (a tool item), and 2.03% drop on VSS (a tool item;
