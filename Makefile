@@ -67,9 +67,10 @@ gds-%: route-%
 	@test -f $(call results,$*)/6_final.gds || $(call orfs,$*) finish
 
 # The top's ECO on its routed database (flow/wge_top/eco.tcl): clock
-# drivers sized against clock slew at TT, then hold repaired in both modes
-# (shift mode in a session of its own, flow/wge_top/eco_shift.tcl, which
-# eco.tcl starts) with the parasitics extracted from the routing, and every
+# drivers sized against clock slew at TT, the clock leaves' delay chains set
+# again (flow/wge_top/eco_balance.tcl), then hold repaired in both modes
+# (shift mode in a session of its own, flow/wge_top/eco_shift.tcl; eco.tcl
+# starts both) with the parasitics extracted from the routing, and every
 # signal net routed again. Its result replaces the route stage's database for the finish.
 eco_inputs = $(wildcard flow/wge_top/eco*.tcl) flow/wge_top/cts_hold_legalize.tcl flow/lib/open_gate.tcl
 eco_results = $(call results,wge_top)

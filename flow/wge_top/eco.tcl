@@ -15,11 +15,14 @@
 # globally and in detail, with antenna repair as in the route stage, and the
 # fill goes in.
 
-# shift mode, in a session of its own (eco_shift.tcl)
-# It runs every time, since it starts from this step's first database.
+# the clock leaves balanced on the routed layout (eco_balance.tcl), and
+# shift mode, each in a session of its own (eco_shift.tcl)
+# They run every time, since they start from this step's first database.
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/wge_top/eco_balance.tcl >@ stdout 2>@ stderr
 exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) flow/wge_top/eco_shift.tcl >@ stdout 2>@ stderr
 set ::eco_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
 set ::eco_split_nets 1
+set ::eco_lists [list $::env(RESULTS_DIR)/5_4_eco_balance.txt]
 source flow/wge_top/eco_session.tcl
 
 # The extracted parasitics still describe the nets that the shift-mode
@@ -65,6 +68,12 @@ foreach line [split [read $file] \n] {
   }
 }
 close $file
+# The clock leaf balance's cells stood where it put them, on their loads,
+# when eco_shift.tcl listed the cells, so they are legalized with the grown
+# ones.
+foreach name $::balance_cells {
+  dict set grown $name 1
+}
 
 # functional mode, with the route stage's constraints
 set ::clock_tree_built 1
@@ -81,7 +90,19 @@ utl::report [format "functional mode: worst setup slack %.1f ps" [worst_slack -m
 # on a net that a BUFx2 drives across 103 um (run e1, net2428). Drivers
 # whose slew or load reads within 20% of its limit on the routed
 # parasitics are repaired here (clock nets are left to eco_clock.tcl).
+# The functional constraints hold scan_en and test_mode at 0, and the
+# repair leaves a net that case analysis makes constant: in run f4 sign-off
+# read 11 scan-enable pins at the far end of scan_en's buffer tree over the
+# 320 ps limit (328.1 ps at SS), after this repair. Their case analysis is
+# lifted for the repair, as at placement (flow/lib/port_buffers.tcl), so
+# that these nets are repaired too.
+foreach port {scan_en test_mode} {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach port {scan_en test_mode} {
+  set_case_analysis 0 [get_ports $port]
+}
 utl::report [format "functional mode after the slew repair: worst setup slack %.1f ps, worst hold slack %.1f ps" \
   [worst_slack -max] [worst_slack -min]]
 # The slew repair's buffers take hold margin back (a trial on run f3's

@@ -34,14 +34,38 @@ set block [ord::get_db_block]
 # net that the routing had.
 estimate_parasitics -placement
 set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-if {[info exists ::eco_split_nets]} {
-  # The second session's database has the shift-mode repair's buffers, so
-  # the extraction names pins that have left their nets (STA-1651); those
-  # nets are estimated again by the caller.
+if {[info exists ::eco_split_nets] || [info exists ::eco_lists]} {
+  # The databases after the clock leaf balance (eco_balance.tcl), and the
+  # last session's with the shift-mode repair's buffers, have nets that the
+  # extraction names with pins that have left them (STA-1651); the chains'
+  # nets are estimated again below, the repair's by the caller.
   suppress_message STA 1651
 }
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
+}
+# the chain nets that the clock leaf balance changed, and the cells that it
+# added
+set ::balance_cells {}
+if {[info exists ::eco_lists]} {
+  set balance_nets 0
+  foreach list $::eco_lists {
+    set file [open $list]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^net (.+)$} $line -> name]} {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} {
+          utl::error FLW 44 "ECO: net $name of the clock leaf balance is not found in the timer"
+        }
+        est::estimate_parasitic_net $net
+        incr balance_nets
+      } elseif {[regexp {^cell (.+)$} $line -> name]} {
+        lappend ::balance_cells $name
+      }
+    }
+    close $file
+  }
+  utl::report "ECO: $balance_nets chain nets of the clock leaf balance estimated from placement, [llength $::balance_cells] cells added by it"
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -53,7 +77,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # -9.2 ps in sign-off's (FF, two endpoints), so the margin covers that 14 ps
 # shift (ECO_HOLD_MARGIN, in ps, sets another for a trial run).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
-set max_buffer_percent 3
+# The global route stage no longer repairs hold (flow/wge_top/route_prepare.tcl),
+# so the functional repair here may use 5%, as the shift-mode one does.
+set max_buffer_percent 5
 
 # A repair that reaches its buffer limit (RSZ-0060) leaves its misses to the
 # reports and sign-off instead of stopping the ECO: in run f4 the shift-mode

@@ -1,5 +1,6 @@
-# ECO, step 3 of 3, first session (started by eco.tcl): hold in shift mode on
-# the routed top, with the routing's own parasitics.
+# ECO, step 3 of 3, second session (started by eco.tcl): hold in shift mode
+# on the routed top, with the routing's own parasitics, after the clock leaf
+# balance (eco_balance.tcl).
 #
 # Shift mode has a session of its own because its constraints are read as
 # sign-off reads them, with the port delays counted from a register's
@@ -10,7 +11,8 @@
 # retiming flops (rtl/top/wge_scan_ports.sv), whose hold against the port
 # budget only this reading times: with the delays counted from the clock's
 # source, as before, the scan ports had to be left out of the repair.
-set ::eco_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+set ::eco_db $::env(RESULTS_DIR)/5_4_eco_balance.odb
+set ::eco_lists [list $::env(RESULTS_DIR)/5_4_eco_balance.txt]
 source flow/wge_top/eco_session.tcl
 
 # wires off before the repairs

@@ -15,16 +15,19 @@ foreach iterm [$pll getITerms] {
 set ::unplaced_db $::env(RESULTS_DIR)/5_1_grt_unplaced.odb
 source flow/wge_top/cts_hold_legalize.tcl
 
-# hold margin
-# In run t11 this stage's repair left -0.4 ps at global route, and sign-off
-# read -14.3 ps at SS and -18.6 ps at FF on the routed layout, much of it on
-# leaves whose clock slew was over the limit. With 20 ps (run t12), 10,091
-# endpoints were inside the margin and the repair had added 5,000 buffers
-# without closing, so it stopped at 12 ps and at 12% of the instances.
-set ::env(HOLD_SLACK_MARGIN) 12
+# setup only
+# This stage repaired hold too, with a margin of 12 ps, until run f4: there
+# it reached its buffer limit (4,254 buffers, RSZ-0060) at -61.9 ps on
+# u_stats/final_value_q[51], whose capture clock the global routes' figures
+# put at 701 ps, against 573.7 ps on the routed layout; and in the next run
+# (f5, at 29cc986's tree) the same repair spent over an hour in incremental
+# global routing, one route update for every hold buffer. The ECO repairs
+# hold on the routed layout's extracted parasitics in both modes, after its
+# clock leaf balance has moved the leaves (flow/wge_top/eco.tcl), so hold
+# is repaired there and here only setup is.
 rename repair_timing_helper stock_repair_timing_helper
 proc repair_timing_helper {args} {
-  if {[catch {stock_repair_timing_helper {*}$args -max_buffer_percent 12} message]} {
+  if {[catch {stock_repair_timing_helper {*}$args -setup -max_buffer_percent 12} message]} {
     utl::warn FLW 18 "timing repair stopped: $message"
   }
 }
