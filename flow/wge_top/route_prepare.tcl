@@ -20,8 +20,8 @@ source flow/wge_top/cts_hold_legalize.tcl
 # it reached its buffer limit (4,254 buffers, RSZ-0060) at -61.9 ps on
 # u_stats/final_value_q[51], whose capture clock the global routes' figures
 # put at 701 ps, against 573.7 ps on the routed layout; and in the next run
-# (f5, at 29cc986's tree) the same repair spent over an hour in incremental
-# global routing, one route update for every hold buffer. The ECO repairs
+# (f5) the same repair ran an incremental global route for every hold
+# buffer, 404 buffers in its first 10 minutes. The ECO repairs
 # hold on the routed layout's extracted parasitics in both modes, after its
 # clock leaf balance has moved the leaves (flow/wge_top/eco.tcl), so hold
 # is repaired there and here only setup is.
