@@ -20,29 +20,39 @@
 # check counts it (scripts/clock_latency.tcl): in f4 the scan ports'
 # retiming flops read 36 ps later on that edge than on the rising one.
 #
-# Only the tree stage's delay chains change: a leaf whose driver clocks its
-# registers alone, and whose registers arrive more than half a chain stage
-# early, gets BUFx4 stages ahead of that driver; one that arrives more than
-# half a stage late gives back stages of its chain. The count comes from the
-# stage delay measured on the chains in place, and nothing is measured
-# again after the edits, since the timer estimates every net that an edit
-# touches from placement, and those estimates are what this step corrects.
-# The nets inside a chain are short, and the later sessions estimate them
-# again (eco_session.tcl); a branch net that gains or loses a chain's first
-# input keeps its extraction there, since its wires stay where they were.
+# The moves are those of the tree stage's leaf balancing
+# (flow/wge_top/cts_finish.tcl), with counts from delays measured on the
+# routed layout, and nothing is measured again after the edits, since the
+# timer estimates every net that an edit touches from placement, and those
+# estimates are what this step corrects:
+# - a leaf whose driver clocks its registers alone, and whose registers
+#   arrive more than half a chain stage early, gets BUFx4 stages ahead of
+#   that driver; one that arrives more than half a stage late gives back
+#   stages of its chain;
+# - an early leaf whose driver has other loads gets a BUFx12 of its own at
+#   its registers' centre, with stages ahead of it for the rest; the
+#   prediction counts that driver with the mean delay of the tree stage's
+#   leaf drivers.
+# The stage delay is the mean over the chains in place. The nets inside a
+# chain and the new leaf nets are short, and the later sessions estimate
+# them again (eco_session.tcl); a routed net that gains a new load where
+# one was keeps its extraction, since its wires stay where they were.
 #
-# Two other moves were tried on f4's routed top and left out. A leaf driver
-# of its own for registers whose driver has other loads splits a routed
-# leaf net. Clock gates moved up their branch (onto the input net of the
-# buffer that drives them, up to two levels) piled 71 loads on one branch
-# net, and the output skid's registers read 669 ps against 572 before. The
-# latest registers of f4 after the chains are below gates: the error
-# buffers' load gates in the distributor and the output skid's and lane
-# FIFOs' entry gates in the statistics unit.
+# Two moves of late clock gates, whose registers have no chain to give
+# back, were tried on f4's routed top and left out. Moving every late gate
+# up to two levels, onto the input net of the buffer that drives it, piled
+# 158 gates onto the branch nets (71 loads on clknet_3_5_0_net322), and the
+# output skid's registers read 669 ps against 572 before. Moving 7 gates one
+# level, each onto a net of at most 16 loads, predicted 512.0 to 574.6 ps
+# for the top's registers, but the later sessions' timer cannot read it: the
+# extraction has no node for a moved pin, so the moved gates' registers read
+# down to 435.9 ps, and with the 7 nets estimated from placement instead,
+# their other loads' subtrees read down to 471.9 ps; the hold repairs that
+# follow would work on either reading.
 #
-# The cells that this session adds and the chain nets that it changes are
-# listed in 5_4_eco_balance.txt; eco.tcl legalizes the new cells with its
-# own.
+# The cells that this session adds, and the nets that the later sessions
+# estimate again (the chains' and the new leaves'), are listed in
+# 5_4_eco_balance.txt; eco.tcl legalizes the new cells with its own.
 set ::eco_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
 source flow/wge_top/eco_session.tcl
 source flow/lib/clock_latency.tcl
@@ -236,6 +246,26 @@ if {[llength $stages] < 10} {
 set each [mean $stages]
 utl::report [format "ECO clock balance: %d chain stages, %.1f ps each" [llength $stages] $each]
 
+# the delay of a leaf driver of the tree stage's (a BUFx12 that took a
+# leaf's registers over from a driver with other loads): from its input to
+# the mean of its registers
+set driver_delays {}
+dict for {net entries} $groups {
+  lassign [driver_input [lindex $entries 0 0]] driver input
+  if {[llength $input] != 1 || ![string match leaf_driver_* [get_full_name [get_cells -of_objects $driver]]]} {
+    continue
+  }
+  set from [clock_latency $input core_clk]
+  if {$from ne ""} {
+    lappend driver_delays [expr {[mean [lmap entry $entries {lindex $entry 1}]] - $from}]
+  }
+}
+if {[llength $driver_delays] < 10} {
+  utl::error FLW 46 "ECO clock balance: [llength $driver_delays] leaf drivers measured, too few for their delay"
+}
+set driver_delay [mean $driver_delays]
+utl::report [format "ECO clock balance: %d leaf drivers, %.1f ps from input to registers" [llength $driver_delays] $driver_delay]
+
 set ::new_cells {}
 set ::chain_nets {}
 # a net inside a chain, driven by a delay buffer, for the later sessions
@@ -250,6 +280,7 @@ set step 0
 set added 0
 set removed 0
 set shared 0
+set split 0
 set late_kept 0
 set predicted {}
 dict for {net entries} $groups {
@@ -260,7 +291,34 @@ dict for {net entries} $groups {
   lassign [driver_input [lindex $pins 0]] driver input
   set exclusive [expr {[llength $input] == 1 && [llength $loads] == [llength $pins]
     && [string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]}]
-  if {$count != 0 && !$exclusive} {
+  # An early leaf whose driver has other loads gets a BUFx12 of its own at
+  # its registers' centre first, as at the tree stage, and the delays go
+  # ahead of that; a late one is left.
+  set offset 0.0
+  if {$count > 0 && !$exclusive} {
+    set count [expr {int(round(($target - $now - $driver_delay) / $each))}]
+    if {$target - $now < $driver_delay / 2.0 || $count < 0} {
+      set count 0
+    } else {
+      set xs {}
+      set ys {}
+      foreach pin $pins {
+        lassign [pin_microns $pin] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set buffer eco_leaf_driver_$step
+      incr step
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [list [mean $xs] [mean $ys]] -buffer_name $buffer
+      dict set ::new_cells $buffer 1
+      dict set ::chain_nets [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getName] 1
+      lassign [driver_input [lindex $pins 0]] driver input
+      set offset $driver_delay
+      incr split
+    }
+  }
+  if {$count != 0 && !$exclusive && !$offset} {
     incr shared
     set count 0
   }
@@ -296,11 +354,11 @@ dict for {net entries} $groups {
     incr removed [llength $late]
   }
   foreach entry $entries {
-    dict lappend predicted $net [list [lindex $entry 0] [expr {[lindex $entry 1] + $count * $each}]]
+    dict lappend predicted $net [list [lindex $entry 0] [expr {[lindex $entry 1] + $offset + $count * $each}]]
   }
 }
 leaf_report "predicted from the stage delay" $predicted
-utl::report "ECO clock balance: $added delay buffers added, $removed removed; $shared leaves off the target with a driver that has other loads, $late_kept late leaves with too short a chain, left"
+utl::report "ECO clock balance: $added delay buffers added, $removed removed, $split leaf drivers added; $shared leaves off the target with a driver that has other loads, $late_kept late leaves with too short a chain, left"
 
 # the latest leaves as predicted, for the record
 set late {}
@@ -313,7 +371,7 @@ foreach item [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
 }
 
 set file [open $::env(RESULTS_DIR)/5_4_eco_balance.txt w]
-puts $file "# written by flow/wge_top/eco_balance.tcl: the cells that the clock leaf balance added, and the chain nets that it changed"
+puts $file "# written by flow/wge_top/eco_balance.tcl: the cells that the clock leaf balance added, and the nets that the later sessions estimate again"
 foreach name [dict keys $::new_cells] {
   puts $file "cell $name"
 }

@@ -44,8 +44,8 @@ if {[info exists ::eco_split_nets] || [info exists ::eco_lists]} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-# the chain nets that the clock leaf balance changed, and the cells that it
-# added
+# the nets that the clock leaf balance lists for estimating again, and the
+# cells that it added
 set ::balance_cells {}
 if {[info exists ::eco_lists]} {
   set balance_nets 0
@@ -65,7 +65,7 @@ if {[info exists ::eco_lists]} {
     }
     close $file
   }
-  utl::report "ECO: $balance_nets chain nets of the clock leaf balance estimated from placement, [llength $::balance_cells] cells added by it"
+  utl::report "ECO: $balance_nets nets of the clock leaf balance estimated from placement, [llength $::balance_cells] cells added by it"
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
