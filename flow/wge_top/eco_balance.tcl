@@ -268,6 +268,12 @@ utl::report [format "ECO clock balance: %d leaf drivers, %.1f ps from input to r
 
 set ::new_cells {}
 set ::chain_nets {}
+# A new buffer is known by the driver pin that it gives its loads, since
+# insert_buffer takes -buffer_name as the start of the name (f5's first ECO
+# listed the names as given, and eco.tcl found none of its 61 cells).
+proc new_cell {driver_pin} {
+  dict set ::new_cells [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getName] 1
+}
 # a net inside a chain, driven by a delay buffer, for the later sessions
 proc mark_chain_net {pin} {
   set net [get_nets -of_objects $pin]
@@ -311,9 +317,9 @@ dict for {net entries} $groups {
       incr step
       insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
         -location [list [mean $xs] [mean $ys]] -buffer_name $buffer
-      dict set ::new_cells $buffer 1
       dict set ::chain_nets [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getName] 1
       lassign [driver_input [lindex $pins 0]] driver input
+      new_cell $driver
       set offset $driver_delay
       incr split
     }
@@ -335,9 +341,10 @@ dict for {net entries} $groups {
       set buffer eco_leaf_delay_$step
       incr step
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $input -location $location -buffer_name $buffer
-      dict set ::new_cells $buffer 1
+      set driver [lindex [driver_input $input] 0]
+      new_cell $driver
       mark_chain_net $input
-      mark_chain_net [get_pins -of_objects [get_cells $buffer] -filter "direction==input"]
+      mark_chain_net [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
       incr added
     }
   } elseif {$count < 0} {
@@ -370,6 +377,11 @@ foreach item [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
   utl::report [format "ECO clock balance: late leaf %s, %d registers at %.1f ps" $net $count $now]
 }
 
+foreach name [dict keys $::new_cells] {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 48 "ECO clock balance: new cell $name is not found in the database"
+  }
+}
 set file [open $::env(RESULTS_DIR)/5_4_eco_balance.txt w]
 puts $file "# written by flow/wge_top/eco_balance.tcl: the cells that the clock leaf balance added, and the nets that the later sessions estimate again"
 foreach name [dict keys $::new_cells] {

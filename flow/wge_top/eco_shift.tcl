@@ -66,7 +66,13 @@ set_false_path -hold -to $other_outputs
 hold_report "shift mode before the ECO"
 # The scan inputs' retiming flops come on top of the chains' hops here, and
 # in run f4 the repair reached 3% (1,245 buffers) with them at -33.2 ps, so
-# this mode may use 5%.
-eco_hold_repair "shift mode" 5
+# this mode took 5%. In f5, after the clock leaf balance, it reached 5%
+# (1,789 buffers) at -38.3 ps with 629 endpoints under 0 (from -63.5 ps and
+# 1,828). The worst was an SI pin of a distributor error buffer's register,
+# below the load gates whose leaves the balance leaves up to 85 ps after
+# the target that it brings the free leaves to; a chain hop from a free leaf
+# into such a register loses that much hold (not traced hop by hop). This
+# mode may use 10%.
+eco_hold_repair "shift mode" 10
 hold_report "shift mode after its repair"
 write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
