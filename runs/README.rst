@@ -456,3 +456,36 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `eighth pass <top_eighth_pass.rst>`_
+   * - f5
+     - wge_tile
+     - f4's layout (the same inputs, kept by content), sign-off again (PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `ninth pass <top_ninth_pass.rst>`_
+   * - f5
+     - wge_dequant
+     - f4's layout, sign-off again (PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `ninth pass <top_ninth_pass.rst>`_
+   * - f5
+     - wge_top
+     - GDS from synthesis at f19b931, the route stage from 346b7eb and the ECO with its clock leaf balance at 3574d3f, in one clone; sign-off (FAIL: setup -2.6 ps on one stream input, port skew 67.7 ps, clock slew on 23 pins; a tool item in shift mode and IR a tool item), checks (flat timing and clock latency fail)
+     - -2.6
+     - -2.6
+     - +0.5
+     - 0
+     - 0
+     - 39,457
+     - 6,080
+     - `ninth pass <top_ninth_pass.rst>`_
