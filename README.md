@@ -43,6 +43,9 @@ repairs setup only.
   open, pass, open, open (`--only`, in a folder of its own).
 - Checks: flat timing (func setup +0.7 ps, hold +0.5 ps; shift hold -7.0 ps at FF on 7 scan inputs
   into their retiming flops) and clock latency fail; the rest pass.
+- Hand-off: `make abstract-wge_top`, `make handoff` and `make check-handoff` on f5's build (at
+  0e3e53f): 41 of 41 comparisons pass, and `check-handoff-planted` fails on the changed tile LEF as
+  it must. clk_out leaves 136.3 ps (SS), 91.0 ps (TT) and 65.8 ps (FF) after the PLL output.
 - Clock latency, flat, core clock at SS: 515.4 to 622.8 ps, skew 107.4 ps (f4: 493.2 to 627.0 ps,
   133.8 ps); at FF 95.4 ps. test_clk: 527.2 to 655.0 ps, skew 127.8 ps at SS, 105.3 ps at FF. The
   767 top registers over 595 ps are all in the distributor, below its input skid and main gates and
