@@ -489,3 +489,14 @@ and DRC counts are not available before routing ("-").
      - 39,457
      - 6,080
      - `ninth pass <top_ninth_pass.rst>`_
+   * - t9
+     - wge_top
+     - tree stage with the distributor's clock gates by slice (branch gates, 2c9b634, not merged), on f5's partitions, 4 threads
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `ninth pass <top_ninth_pass.rst>`_
