@@ -266,7 +266,7 @@ Trial t9: the distributor's gates by slice
 
 After f5, branch ``gates`` (2c9b634, not merged) gave the distributor's
 input skid a clock gate for each 32-bit slice of its two registers and each
-beat buffer a gate for each word, so that no gate clocks more than 64
+beat buffer a gate for each word, so that no gate clocks more than 72
 registers (``make test`` passes: bench, coverage, mutants). The top's
 synthesis, floorplan, placement and tree stage ran on f5's partitions in a
 scratch clone (4 threads). Tree stage, estimate, SS, by
@@ -288,8 +288,8 @@ scratch clone (4 threads). Tree stage, estimate, SS, by
 The tree builder still gives each gate a buffer on its output with one load
 and a fan-out level below it, so a slice's 32 registers sit two levels
 below their gate, as the whole register's 259 sat three levels below its
-one gate; and the gates, now 51 more, join the branch nets as sinks (in t9
-clknet_3_0_0_net322 drives 27 loads over 188.4 um). An input skid register
+one gate; and the gates, now 47 more, join the branch nets as sinks (in t9
+clknet_3_0_0_net322 drives 27 loads over 188.4 um). An input main register
 read 555.0 ps at the tree stage against 532.2 ps in f5. The change is left
 out. The tree stage's arguments include ``-no_insertion_delay``
 (flow/wge_top/config.mk), with which the tree builder does not count the
