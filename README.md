@@ -81,8 +81,9 @@ Open items, each with its figure and cause in [signoff/pending](signoff/pending)
 - R14, clock insertion and skew (figures above). The ECO's leaf balance lifted the earliest sinks
   (493.2 to 515.4 ps); the latest are the registers below the distributor's clock gates, whose
   own levels the tree stage builds and which no balance step moves (moving the gates in the ECO was
-  tried on f4's routed top and left out, the record says why). They also set the port skew miss and
-  the one setup miss. In shift mode the test clock enters the clock mux 39 ps after the PLL output
+  tried on f4's routed top and left out, the record says why, and so was a gate for each 32-bit slice,
+  trial t9, which the tree stage read later still). They also set the port skew miss and the one
+  setup miss. In shift mode the test clock enters the clock mux 39 ps after the PLL output
   does, so shift mode's insertion is over the cap by more.
 - Shift-mode hold at FF, -7.0 ps flat on 7 scan inputs into their retiming flops, which the ECO
   repaired to +15 ps against its own reference register and estimate.
