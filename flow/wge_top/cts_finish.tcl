@@ -1,6 +1,117 @@
 source flow/lib/clock_latency.tcl
 set block [ord::get_db_block]
 
+# levels below the clock gates
+# The tree builder clocks a gate like a register and then builds a tree of
+# its own below it: a root buffer with one load, a fan-out level and the
+# leaves, even for a gate of 8 registers. In f5 the distributor's input skid
+# and main gates (259 registers each, three levels below the gate) and the
+# error buffers' load gates set the latest sinks of the routed top (618.6 to
+# 622.8 ps). Where the gate's root buffer drives at most three loads, the
+# gate takes them over; where its loads are then at most three tree buffers
+# whose loads number 16 or fewer, the gate takes those over too, and a gate
+# that drives such a flattened level is made an ICGx8DC (same pins and
+# function as the ICGx4). A gate whose root buffer drives more (the
+# statistics unit's lane buffers, 8 buffers) keeps it: without the buffer an
+# ICGx4 drove 8 buffers no faster (trial t12), and an ICGx8DC's clock pin,
+# 16 of them on one leaf net, made their leaf 26 ps later (t13). Tree stage,
+# placement estimate, SS, the top's register clock pins (runs/ record of
+# trials t10 to t14): the input skid's registers 535.5 ps mean, 553.0 max in
+# t10 (as f5), 506.7 and 523.5 in t14; all top registers 497.1 to 553.0 ps,
+# mean 523.1, in t10, 497.2 to 548.2 ps, mean 519.2, in t14.
+proc gate_out_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# a buffer of the tree builder (clkbuf_*) that drives a net; its dummy loads
+# (clkload*) drive none
+proc gate_tree_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+    return 0
+  }
+  set output [gate_out_iterm $inst]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+# the buffer's loads go onto net, and the buffer and its output net go
+proc gate_bypass {buffer net} {
+  set output [[gate_out_iterm $buffer] getNet]
+  foreach iterm [gate_loads $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+set root_buffers_taken 0
+set fanout_buffers_taken 0
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clocking/u_lock_gate/u_icg"} {
+    continue
+  }
+  set net [[gate_out_iterm $inst] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flattened 0
+  while {1} {
+    set loads [gate_loads $net]
+    if {[llength $loads] == 1 && [gate_tree_buffer [[lindex $loads 0] getInst]]} {
+      set buffer [[lindex $loads 0] getInst]
+      if {[llength [gate_loads [[gate_out_iterm $buffer] getNet]]] > 3} {
+        break
+      }
+      gate_bypass $buffer $net
+      incr root_buffers_taken
+      continue
+    }
+    set buffers {}
+    set total 0
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[gate_tree_buffer $load]} {
+        lappend buffers $load
+        incr total [llength [gate_loads [[gate_out_iterm $load] getNet]]]
+      } else {
+        incr total
+      }
+    }
+    if {[llength $buffers] && [llength $buffers] <= 3 && $total <= 16} {
+      foreach buffer $buffers {
+        gate_bypass $buffer $net
+        incr fanout_buffers_taken
+      }
+      set flattened 1
+      continue
+    }
+    break
+  }
+  if {$flattened} {
+    if {![regexp {^ICGx4_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> flavour]} {
+      utl::error FLW 39 "clock gate [$inst getName] is [[$inst getMaster] getName], not the ICGx4 of the tree stage"
+    }
+    $inst swapMaster [[ord::get_db] findMaster ICGx8DC_$flavour]
+    incr gates_sized
+  }
+}
+utl::report "clock gates: $root_buffers_taken root buffers and $fanout_buffers_taken fan-out buffers taken over, $gates_sized gates made ICGx8DC"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
 # forwarded clock back on the root net
 lassign $::forwarded_clock buffer pin root_name
 set root_net [$block findNet $root_name]
