@@ -371,7 +371,7 @@ and DRC counts are not available before routing ("-").
    * - t7
      - wge_top
      - clock tree stage on f1's placement, trials of the tree scripts at fce71e9 to 2cef3ed, 3 threads
-     - -
+     - +52.5
      - -
      - -
      - -
@@ -500,3 +500,58 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `ninth pass <top_ninth_pass.rst>`_
+   * - t10
+     - wge_top
+     - tree stage as at ba0d4f6 on f5's placement and partitions, 3 threads (top registers 497.1 to 553.0 ps at SS)
+     - +49.2
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - t11
+     - wge_top
+     - tree stage without -no_insertion_delay: the tree builder stopped (signal 11 in its latency balancing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - t12
+     - wge_top
+     - tree stage with the clock gates' one-load root buffers taken out (top registers 496.2 to 549.0 ps)
+     - -
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - t13
+     - wge_top
+     - tree stage with root and small fan-out levels taken out below the gates, ICGx8DC wherever a gate lost a buffer (498.0 to 548.3 ps)
+     - +54.5
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - t14
+     - wge_top
+     - tree stage with the rule of e123640 (497.2 to 548.2 ps; input skid registers 506.7 ps mean against 535.5)
+     - +38.9
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `tenth pass <top_tenth_pass.rst>`_
