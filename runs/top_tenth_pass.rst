@@ -125,3 +125,31 @@ gates 82 and 87 um, the error buffers' and activation's load gates 165 to
 188 um). On f4's routed top, the arrival at the end of a branch net of
 158 um read 59 ps later than the estimate, 28 ps of it on that net (ninth
 pass). f6 is the first routed reading.
+
+f5's shift-mode hold at the scan inputs, traced
+-----------------------------------------------
+
+The flat check read -7.0 ps of hold at FF in shift mode on ``scan_in[2]``
+into its falling-edge retiming flop, where the ECO's own session had
+repaired the same path to +15 ps and sign-off's top passed it. A scratch
+flat session on f5's final databases (``scripts/flat_session.tcl`` at FF in
+shift mode, then ``report_checks -path_delay min -from scan_in[2]``) shows
+the cause:
+
+- The constraints count the scan inputs' minimum delay from the register at
+  test_clk's mean arrival. Across both levels that register is a
+  partition's: ``u_tile2/activation_write_data[30]``, whose early falling
+  edge comes at 331.0 ps. The top's sessions take a register of their own,
+  about 20 ps later.
+- The retiming flop's clock comes late, 384.6 ps: its leaf hangs on the
+  long branch to the port edge (``wire3256``, 101.3 ps of slew at its
+  input, 57.2 ps for the stage, then 61.0 ps through ``clkbuf_leaf_99``).
+- The data path holds six BUFx2 (four of them hold buffers) and arrives
+  at 399.6 ps against a required 406.6 ps (8 ps uncertainty, 14 ps hold
+  time); no clock reconvergence credit applies to a path from a port.
+
+Branch ``scan-hold`` (fc3e118, not merged, not run) has the ECO's
+shift-mode repair count the scan inputs' minimum delay 25 ps earlier than
+the constraints do, while sign-off and the checks read the constraints as
+they are. The retiming flops could instead take an early leaf of their own
+(their setup has half a test_clk period); neither is in f6.
