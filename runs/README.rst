@@ -500,6 +500,39 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `ninth pass <top_ninth_pass.rst>`_
+   * - f6
+     - wge_tile
+     - from a fresh clone of e123640, the same layout as f4's and f5's, sign-off (PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - f6
+     - wge_dequant
+     - from the same clone, the same layout as f5's, sign-off (PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `tenth pass <top_tenth_pass.rst>`_
+   * - f6
+     - wge_top
+     - GDS from synthesis at e123640 (clock gates' levels taken out, reverted after), sign-off (FAIL: hold -63.5 ps at SS on scan paths below a flattened gate, two V1 spacing markers, clock slew on 20 pins; IR and a shift-mode item tool items), checks (flat timing and clock latency fail)
+     - +48.1
+     - 0
+     - -63.5
+     - 0
+     - 2
+     - 39,830
+     - 6,100
+     - `tenth pass <top_tenth_pass.rst>`_
    * - t10
      - wge_top
      - tree stage as at ba0d4f6 on f5's placement and partitions, 3 threads (top registers 497.1 to 553.0 ps at SS)

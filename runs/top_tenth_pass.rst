@@ -153,3 +153,128 @@ shift-mode repair count the scan inputs' minimum delay 25 ps earlier than
 the constraints do, while sign-off and the checks read the constraints as
 they are. The retiming flops could instead take an early leaf of their own
 (their setup has half a test_clk period); neither is in f6.
+
+Run f6
+------
+
+f6 was one ``make -k -j2 signoff`` from a fresh clone of e123640 (the
+rule of t14 in ``flow/wge_top/cts_finish.tcl``), started at 09:59 and took
+269 minutes (folder ``/var/cache/wge/rel11`` on this machine, not kept). The
+partitions came out equal to f4's and f5's (the tile's final netlist and
+clock summaries compared byte for byte) and passed sign-off again:
+``SIGNOFF PASS wge_tile: 28 passed`` and ``SIGNOFF PASS wge_dequant: 28
+passed``. The top's tree stage equalled t14 (``scripts/gate_stats.tcl``
+on its ``4_1_cts.odb``, same figures line for line).
+
+The ECO on the routed top, from its log (SS, the ECO's readings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - f5
+     - f6
+   * - top registers before the leaf balance (extraction)
+     - 495.4 to 618.6 ps, mean 554.1
+     - 496.8 to 635.5 ps, mean 554.8
+   * - leaf balance
+     - 59 delay buffers added, 47 removed
+     - 42 added, 112 removed
+   * - top registers after it, as the balance predicts them
+     - 513.7 to 618.6 ps
+     - 513.1 to 599.5 ps
+   * - clock slew at TT, pins over 55 ps (first and last round)
+     - 42, 40 (73.1, 68.1 ps)
+     - 24, 17 (68.7, 64.0 ps)
+   * - shift-mode hold, before and after its repair
+     - -63.5 to +15.0 ps, 1,542 buffers
+     - -87.3 to +15.0 ps, 2,529 buffers
+   * - functional hold before and after its repair; setup
+     - -54.1 to +14.1 ps; +30.8 ps
+     - -47.3 to +15.0 ps; +18.4 ps
+
+The project's checks on f6's final databases (flat, both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - f5
+     - f6
+   * - func SS setup / hold
+     - +0.7 / +9.5 ps
+     - +49.9 / -63.5 ps (41 endpoints)
+   * - func FF hold
+     - +0.5 ps
+     - -48.5 ps (101 endpoints)
+   * - shift FF hold
+     - -7.0 ps (7 scan inputs)
+     - -48.5 ps (101 endpoints)
+   * - core clock at SS: min, max, mean, skew
+     - 515.4, 622.8, 545.4, 107.4 ps
+     - 509.4, 614.2, 544.6, 104.8 ps
+   * - core clock skew at FF
+     - 95.4 ps
+     - 86.5 ps
+   * - test_clk at SS: min, max, skew
+     - 527.2, 655.0, 127.8 ps
+     - 501.5, 645.1, 143.6 ps
+   * - test_clk skew at FF
+     - 105.3 ps
+     - 111.7 ps
+
+Scan shift, four-state, scan isolation, PLL halo, area, VDDA (0.54%) and
+the spread drop check (1.48%) pass as in f5.
+
+Sign-off's verdict on the top::
+
+   SIGNOFF FAIL wge_top (not signed off): 24 passed; failed: drc, slack, clocks; open: ir, constrained
+
+- slack: hold at SS, TT and FF in func mode (41, 47 and 101 of 18,127
+  endpoints, worst -63.5, -54.3 and -48.5 ps); setup passes (+48.1 ps at
+  SS, f5 -2.6 ps), so the pending row for the setup miss fails as stale;
+- clocks: the core clock's port skew passes (f5 67.7 ps), so its pending
+  row fails as stale; clock slew at TT 67.4 ps on 20 pins (f5 75.5 ps on
+  23), now worst on ``u_distributor/u_input/skid_q[248]``;
+- drc: two V1.S.2 markers (corner-to-corner spacing of two V1 cuts) at
+  (311.75, 27.17) and (326.54, 55.79) in the top, which f5 did not have;
+- ir and constrained: the tool rows, as in f5 (VSS 2.03%; 16 scan outputs
+  unconstrained in shift mode).
+
+``runs/signoff.csv`` keeps f5's figures, since f5 stays the hand-off's
+base; f6's sign-off wrote its own copy in its clone.
+
+Sign-off's top reads the same hold miss: at SS, -63.5 ps from
+``u_distributor/err_wr_data[38]`` into the SI pin of
+``u_distributor/gen_error[3].u_buffer/words_q[0][70]``. The capture clock,
+stage by stage (late arrival)::
+
+   clkbuf_3_0_0_net322/Y                        378.5 ps
+   clkbuf_leaf_24_net322/Y                      458.6 ps
+   gen_error[3].u_buffer/u_load_gate/u_icg/GCLK  506.9 ps  ICGx8DC, 12 loads, 43.2 fF, slew 91.2 ps
+   clkbuf_leaf_8_.../load_clk/Y                 612.0 ps  105.1 ps for this stage
+   leaf_driver_1893916/Y                        647.8 ps
+   words_q[0][70]/CLK                           649.0 ps
+
+The gate's flattened net (12 leaf buffers over about 175 um, half
+perimeter) drives its leaves with 91 ps of slew, and the first leaf buffer
+then takes 105 ps. The ECO's functional repair ended at +15.0 ps on every
+endpoint in its own reading, so it read this capture clock well earlier
+than the final extraction does. Its latest sinks are this gate's
+(614.2 ps) and error buffer 1's (602.4 ps). The input skid and main
+registers, which set f5's port skew and setup miss, are no longer among
+the latest.
+
+So the change brought the latest sinks 8.6 ps earlier and the skew under
+the cap at FF, but the flattened nets of the widely spread gates broke hold
+by 63.5 ps, which the ECO could not see. It is left out of main (reverted in
+52e30e2, kept on branch ``gate-collapse``), and f5 stays the best routed top
+and the base of the hand-off. Leads from it:
+
+- flatten a gate's levels only where its leaves lie close together (the
+  input gates' nets, 82 and 87 um, did not show the effect), or give the
+  flattened nets a wider rule;
+- have the ECO route and extract the clock nets that it touches or that
+  lie under moved cells before it repairs hold, instead of estimating them
+  from placement;
+- the test_clk entry and the scan inputs' reference (above) are unchanged.
