@@ -13,8 +13,8 @@ Trials at the tree stage (t10 to t14)
 
 The names t10 to t12 were given before, to early runs of the top listed in
 the run table with other records; here, and in the comment of
-``flow/wge_top/cts_finish.tcl`` that cites them, they name this pass's
-trials.
+``flow/wge_top/cts_finish.tcl`` at e123640 that cites them, they name this
+pass's trials.
 
 Each trial ran the top's tree stage alone (ORFS ``do-4_1_cts``, 3 threads)
 in a scratch clone of ba0d4f6 on f5's placement (``3_place.odb``) and
@@ -43,7 +43,7 @@ only the register clock pins below the gate).
 - t14: as t13, but a root buffer that drives more than three loads stays,
   and only the gates that drive a flattened level are made ICGx8DC (135
   root buffers and 270 fan-out buffers taken out, 135 gates sized). This is
-  the rule committed in e123640.
+  the rule committed in e123640 (reverted after f6, see below).
 
 The tree builder builds the same three levels below a gate whatever the
 gate clocks: the maxima's quarter gates, 8 registers each, had a root buffer
