@@ -1,6 +1,282 @@
 source flow/lib/clock_latency.tcl
 set block [ord::get_db_block]
 
+# levels below the clock gates
+# The tree builder clocks a gate like a register and then builds a tree of
+# its own below it: a root buffer with one load, a fan-out level and the
+# leaves, even for a gate of 8 registers. In f5 the distributor's input skid
+# and main gates (259 registers each, three levels below the gate) and the
+# error buffers' load gates set the latest sinks of the routed top (618.6 to
+# 622.8 ps). Where the gate's root buffer drives at most three loads, the
+# gate takes them over; where its loads are then at most three tree buffers
+# whose loads number 16 or fewer, the gate takes those over too, and a gate
+# that drives such a flattened level is made an ICGx8DC (same pins and
+# function as the ICGx4). A gate whose root buffer drives more (the
+# statistics unit's lane buffers, 8 buffers) keeps it: without the buffer an
+# ICGx4 drove 8 buffers no faster (trial t12), and an ICGx8DC's clock pin,
+# 16 of them on one leaf net, made their leaf 26 ps later (t13). Tree stage,
+# placement estimate, SS, the top's register clock pins (runs/ record of
+# trials t10 to t14): the input skid's registers 535.5 ps mean, 553.0 max in
+# t10 (as f5), 506.7 and 523.5 in t14; all top registers 497.1 to 553.0 ps,
+# mean 523.1, in t10, 497.2 to 548.2 ps, mean 519.2, in t14.
+# A gate takes over only where the net it would then drive spans at most
+# 120 um (half-perimeter of its pins' box). In run f6, which flattened
+# every gate, the input skid and main gates' nets spanned 82 and 87 um, and
+# the error buffers' and activation's load gates' nets 165 to 188 um: the
+# error buffer 3's gate, an ICGx8DC driving 12 leaf buffers over 175 um,
+# gave 91 ps of slew, its next leaf buffer 105 ps, and sign-off read hold
+# at -63.5 ps at SS there, while the input gates' registers came out 29 ps
+# earlier and the port skew passed.
+set gate_span_limit 120.0
+proc gate_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}
+}
+proc gate_out_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc gate_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+# a buffer of the tree builder (clkbuf_*) that drives a net; its dummy loads
+# (clkload*) drive none
+proc gate_tree_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+    return 0
+  }
+  set output [gate_out_iterm $inst]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+# the buffer's loads go onto net, and the buffer and its output net go
+proc gate_bypass {buffer net} {
+  set output [[gate_out_iterm $buffer] getNet]
+  foreach iterm [gate_loads $output] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+    odb::dbNet_destroy $output
+  }
+}
+set root_buffers_taken 0
+set fanout_buffers_taken 0
+set gates_sized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] eq "u_clocking/u_lock_gate/u_icg"} {
+    continue
+  }
+  set net [[gate_out_iterm $inst] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set flattened 0
+  while {1} {
+    set loads [gate_loads $net]
+    if {[llength $loads] == 1 && [gate_tree_buffer [[lindex $loads 0] getInst]]} {
+      set buffer [[lindex $loads 0] getInst]
+      set taken [gate_loads [[gate_out_iterm $buffer] getNet]]
+      if {[llength $taken] > 3 || [gate_span [list [gate_out_iterm $inst] {*}$taken]] > $gate_span_limit} {
+        break
+      }
+      gate_bypass $buffer $net
+      incr root_buffers_taken
+      continue
+    }
+    set buffers {}
+    set total 0
+    set taken [list [gate_out_iterm $inst]]
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[gate_tree_buffer $load]} {
+        lappend buffers $load
+        set below [gate_loads [[gate_out_iterm $load] getNet]]
+        incr total [llength $below]
+        lappend taken {*}$below
+      } else {
+        incr total
+        lappend taken $iterm
+      }
+    }
+    if {[llength $buffers] && [llength $buffers] <= 3 && $total <= 16 && [gate_span $taken] <= $gate_span_limit} {
+      foreach buffer $buffers {
+        gate_bypass $buffer $net
+        incr fanout_buffers_taken
+      }
+      set flattened 1
+      continue
+    }
+    break
+  }
+  if {$flattened} {
+    if {![regexp {^ICGx4_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> flavour]} {
+      utl::error FLW 39 "clock gate [$inst getName] is [[$inst getMaster] getName], not the ICGx4 of the tree stage"
+    }
+    $inst swapMaster [[ord::get_db] findMaster ICGx8DC_$flavour]
+    incr gates_sized
+  }
+}
+utl::report "clock gates: $root_buffers_taken root buffers and $fanout_buffers_taken fan-out buffers taken over, $gates_sized gates made ICGx8DC (nets within $gate_span_limit um)"
+
+# long leaves split
+# The tree builder's leaves hold up to 30 registers, but their pins' box can
+# reach past its 60 um cluster diameter: in run f5 the input skid's leaf
+# (30 registers in a column 94 um tall along the west edge) and three of
+# the error buffers' leaves spanned 85 to 103 um (half-perimeter) and read
+# 63.5 to 75.5 ps of clock slew at TT at sign-off, against 60; no leaf of
+# 60 um or less read over 41 ps, and the ECO's driver sizing could not
+# close them (68.1 ps on its estimate). A leaf of registers whose pins span
+# more than 64 um is halved along its longer side, and each half again until
+# every group spans 64 um or less: a buffer of the leaf driver's size, on
+# the same input net, takes each group after the first, and each buffer goes
+# to the middle of its group; a group of fewer than 4 registers is not
+# halved. The leaf balancing below then times each group as a leaf of its
+# own.
+set ::leaf_span_limit 64.0
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc place_at_center {inst iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  set master [$inst getMaster]
+  set x [expr {$sx / [llength $iterms] - [$master getWidth] / 2}]
+  set y [expr {$sy / [llength $iterms] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+# a group of register pins in two halves along its longer side
+proc leaf_halves {registers} {
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [iterm_center $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+  set keyed {}
+  foreach iterm $registers {
+    lappend keyed [list [lindex [iterm_center $iterm] $axis] $iterm]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  list [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 1}] [lmap entry [lrange $keyed $half end] {lindex $entry 1}]
+}
+# halves again until each group spans at most the limit
+proc leaf_groups {registers} {
+  if {[llength $registers] < 4 || [gate_span $registers] <= $::leaf_span_limit} {
+    return [list $registers]
+  }
+  set groups {}
+  foreach half [leaf_halves $registers] {
+    lappend groups {*}[leaf_groups $half]
+  }
+  return $groups
+}
+set leaves_split 0
+set split_buffers 0
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf* [$net getName]]} {
+    lappend leaf_nets $net
+  }
+}
+foreach net $leaf_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![gate_tree_buffer [$driver getInst]]} {
+    continue
+  }
+  set registers {}
+  set other 0
+  set dummies {}
+  foreach iterm [gate_loads $net] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(DFF|SDF|ASYNC)} $master]} {
+      lappend registers $iterm
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      lappend dummies [$iterm getInst]
+    } else {
+      incr other
+    }
+  }
+  if {$other || [llength $registers] < 2 || [gate_span $registers] <= $::leaf_span_limit} {
+    continue
+  }
+  # the tree builder's dummy load (an inverter that only adds capacitance)
+  # delays the leaf for its balance, which the leaf balancing below sets
+  # again for each group; in f5 the three leaves with one (CKINVDCx5p33 to
+  # x20) read 46.3 to 75.5 ps
+  foreach dummy $dummies {
+    odb::dbInst_destroy $dummy
+  }
+  set groups [leaf_groups $registers]
+  set buffer [$driver getInst]
+  set input_net [[cell_input $buffer] getNet]
+  set spans {}
+  foreach group [lrange $groups 1 end] {
+    set clone [odb::dbInst_create $block [$buffer getMaster] clkbuf_split_$split_buffers]
+    set clone_net [odb::dbNet_create $block clknet_split_$split_buffers]
+    $clone_net setSigType CLOCK
+    foreach iterm [$clone getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input_net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $clone_net
+      }
+    }
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at_center $clone $group
+    incr split_buffers
+  }
+  place_at_center $buffer [lindex $groups 0]
+  foreach group $groups {
+    lappend spans [format "%d (%.1f um)" [llength $group] [gate_span $group]]
+  }
+  utl::report [format "leaf split: %s, %d registers over %.1f um (%d dummy loads removed), into %s" [$net getName] \
+    [llength $registers] [gate_span $registers] [llength $dummies] [join $spans ", "]]
+  incr leaves_split
+}
+utl::report "long leaves split: $leaves_split, with $split_buffers buffers added"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
 # forwarded clock back on the root net
 lassign $::forwarded_clock buffer pin root_name
 set root_net [$block findNet $root_name]

@@ -73,6 +73,17 @@ hold_report "shift mode before the ECO"
 # the target that it brings the free leaves to; a chain hop from a free leaf
 # into such a register loses that much hold (not traced hop by hop). This
 # mode may use 10%.
+# scan inputs against the flat reading
+# The constraints count the scan inputs' minimum delay from the register at
+# test_clk's mean arrival. Across both levels that register is a
+# partition's, and at FF in f5 the flat check took u_tile2's
+# activation_write_data[30], whose early falling edge (331.0 ps) came about
+# 20 ps before that of the register which this session takes, while the
+# retiming flops' own clock comes late (384.6 ps, on the long branch to the
+# port edge). The ECO read +15 ps on the scan inputs and the flat check
+# -7.0 ps. The repair here counts their minimum delay 25 ps earlier; sign-off
+# and the checks read the constraints as they are.
+set_input_delay {*}$test_reference -clock_fall -min -25 [get_ports {scan_in[*]}]
 eco_hold_repair "shift mode" 10
 hold_report "shift mode after its repair"
 write_db $::env(RESULTS_DIR)/5_4_eco_shift.odb
