@@ -30,6 +30,19 @@ for level in wge_tile wge_dequant wge_top; do
   cp "$from/6_final.spef" "$out/$level/$level.spef"
   cp "$from/$level.lef" "$from/${level}_ss.lib" "$from/${level}_tt.lib" "$from/${level}_ff.lib" "$out/$level"
   cp constraints/$level.func.sdc constraints/$level.shift.sdc "$out/$level"
+  # The constraints as sign-off's timer read them, for each mode and corner
+  # (its write_sdc, times in ns): the port budgets' reference pins and
+  # values resolved, so that they need none of sign-off's helpers.
+  for mode in func shift; do
+    for corner in SS TT FF; do
+      resolved=build/signoff/$level/timing/$mode/$corner/effective.sdc
+      if [ ! -f "$resolved" ]; then
+        echo "handoff: $resolved is missing" >&2
+        exit 1
+      fi
+      cp "$resolved" "$out/$level/$level.$mode.$(echo $corner | tr A-Z a-z).resolved.sdc"
+    done
+  done
 done
 
 # pll

@@ -309,6 +309,9 @@ def compare(out):
         spef(comparison, level)
         for mode in MODES:
             comparison.read_by_signoff(f"{level}/{level}.{mode}.sdc", f"constraints/{level}.{mode}.sdc")
+            for corner in CORNERS:
+                comparison.written_by_signoff(f"{level}/{level}.{mode}.{corner.lower()}.resolved.sdc", level,
+                                              f"build/signoff/{level}/timing/{mode}/{corner}/effective.sdc")
         views = [f"{level}.lef"] + [f"{level}_{corner.lower()}.lib" for corner in CORNERS]
         for view in views:
             if level in PARTITIONS:

@@ -124,8 +124,11 @@ Weaknesses that the runs, the checks and the review found, not yet fixed:
 - The stream inputs' hold at FF rests on a neighbour offset that the constraints clamp at 0 (review
   finding C7, -15.9 ps by the review's reading of f1), and f1's engine registers arrive later than the
   neighbours' 595 ps trees at SS.
-- The handed-off SDC files source sign-off's helper for the registers' mean arrival, which the chip
-  team will not have.
+- The handed-off SDC files as written source sign-off's helper for the registers' mean arrival, which
+  the chip team will not have; the hand-off now also gives each level's constraints as sign-off's
+  timer read them, one file for each mode and corner, with the reference pins resolved (first built
+  on f5's build: `make check-handoff` passed 59 of 59 comparisons, and failed on a changed
+  resolved file).
 - Three mutants survive the main testbench: a leading-zero count bit, a lane's job-end parity, and an
   activation bit of a seventh column that this build does not have.
 - The project's two cell counts differ by the tie cells (`scripts/count_cells.tcl` counts LEF class
@@ -197,7 +200,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 | `make checks` | the project's checks: scan shift and four-state simulations, flat timing, scan input isolation, clock latency, PLL halo, area and SLVT, VDDA drop, the top's drop with each partition's current spread along its pins |
 | `make check-scan-isolation` | the proof behind the functional mode's false paths from the scan ports' retiming flops: on the final netlists of all levels, each scan input reaches only SI pins through its one falling-edge retiming flop, every SE follows `scan_en` through buffers alone, and every scan master stores D with SE low (passed on f1's netlists before the retiming stage, and on placed netlists with the retiming stage; `check-scan-isolation-planted` fails it on three planted faults) |
 | `make check-flat-timing-planted`, `make check-clock-latency-planted` | the flat checks with one flop's and one SRAM's clock pins disconnected, which must report exactly those 2 unclocked pins |
-| `make handoff` | after `make signoff`, without rebuilding anything: the top's GDS with the partitions merged, each level's netlist, SPEF and SDC per mode, the partitions' and the top's LEF and Liberty (SS, TT, FF), the PLL's views and constraint sections, the clk_out insertion at SS, TT and FF (`wge_top/clk_out_delay.csv`) and the stream ports' budgets against clk_out (`wge_top/wge_top.interface_*.sdc`), in `build/handoff` |
+| `make handoff` | after `make signoff`, without rebuilding anything: the top's GDS with the partitions merged, each level's netlist, SPEF and SDC per mode, the partitions' and the top's LEF and Liberty (SS, TT, FF), the PLL's views and constraint sections, the clk_out insertion at SS, TT and FF (`wge_top/clk_out_delay.csv`) the stream ports' budgets against clk_out (`wge_top/wge_top.interface_*.sdc`) and each level's constraints as sign-off's timer read them for each mode and corner (`LEVEL.MODE.CORNER.resolved.sdc`), in `build/handoff` |
 | `make check-handoff` | compares every hand-off file with the file that sign-off read, or with the flow's result where sign-off read none (`check-handoff-planted` must fail on a changed partition LEF) |
 | `make picture-LEVEL` | the layout picture of a routed level in `doc/figures` |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` from the reference model |
