@@ -588,3 +588,14 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `tenth pass <top_tenth_pass.rst>`_
+   * - t15
+     - wge_top
+     - tree stage with the rule of 843572b (gate takeover within 120 um, long leaves split) on f5's placement and partitions, 4 threads (top registers 496.8 to 548.2 ps; input skid 508.8 ps mean against 535.5)
+     - +39.0
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `eleventh pass <top_eleventh_pass.rst>`_
