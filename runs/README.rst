@@ -599,3 +599,36 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `eleventh pass <top_eleventh_pass.rst>`_
+   * - f7
+     - wge_tile
+     - from a fresh clone of 843572b (the release 1.0 run), the same layout as f5's, sign-off (PASS; with --release, PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `eleventh pass <top_eleventh_pass.rst>`_
+   * - f7
+     - wge_dequant
+     - from the same clone, the same layout as f5's, sign-off (PASS; with --release, PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `eleventh pass <top_eleventh_pass.rst>`_
+   * - f7
+     - wge_top
+     - GDS from synthesis at 843572b (gate takeover within 120 um, long leaves split, scan inputs' shift repair), sign-off (FAIL: hold -13.0 ps at FF on 21 endpoints, four V1 spacing markers, clock slew on one pin, two stale pending rows; IR and a shift-mode item tool items), checks (flat timing and clock latency fail)
+     - +60.2
+     - 0
+     - -13.0
+     - 0
+     - 4
+     - 38,928
+     - 6,033
+     - `eleventh pass <top_eleventh_pass.rst>`_
