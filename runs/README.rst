@@ -632,3 +632,14 @@ and DRC counts are not available before routing ("-").
      - 38,928
      - 6,033
      - `eleventh pass <top_eleventh_pass.rst>`_
+   * - t16
+     - wge_top
+     - tree stage of branch maxima-icg4 (a801bb4: gates that drive only registers keep their ICGx4), as t15 (2 gates ICGx8DC in place of 130; top registers 496.8 to 548.2 ps)
+     - +53.6
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `eleventh pass <top_eleventh_pass.rst>`_

@@ -259,8 +259,10 @@ The causes, read from sign-off's reports and the final database:
 
 With the pending list updated from these figures (6194398, f145e8c: the
 stale rows removed; rows for hold, clock slew and the V1 markers), a
-sign-off run on the same database, in a folder of its own, read the
-verdict given in the README.
+sign-off run on the same database, in a folder of its own (4 threads),
+read::
+
+   SIGNOFF OPEN wge_top (not signed off): 25 passed; open: ir, drc, slack, clocks, constrained
 
 So f7 passes the top's setup and port skew, leaves one clock slew pin,
 lowers the flat skew (105.5 ps at SS, 80.1 ps at FF), and closes the scan inputs'
@@ -278,3 +280,10 @@ the hand-off's base. Leads from it:
 - error buffer 1's gate sits on a branch about 28 ps later than the other
   error buffers' gates at the tree stage (403.7 against 374.7 to 376.3 ps)
   and sets the latest sinks (615.5 ps).
+
+Trial t16 (branch ``maxima-icg4``, a801bb4): the tree stage as 843572b,
+but a gate that drives only registers after the takeover keeps its ICGx4.
+Run as t15 (4 threads, f5's placement): 2 gates made ICGx8DC (the input
+gates) in place of 130, the maxima quarter registers at 520.9 to 522.5 ps
+(t15: 504.9 to 506.5 ps for the same quarter), all top registers 496.8 to
+548.2 ps, mean 517.9, 3,169 hold buffers, setup +53.6 ps. Not routed.
