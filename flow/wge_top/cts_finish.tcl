@@ -131,7 +131,18 @@ foreach inst [$block getInsts] {
     }
     break
   }
-  if {$flattened} {
+  # A gate that now drives only registers keeps its ICGx4: in run f7 the
+  # channel maxima's quarter gates, 8 registers each on nets of 17 to
+  # 41 um, were made ICGx8DC, and sign-off's four V1.S.2 markers lay among
+  # them where the placer had packed them side by side (f5, with ICGx4
+  # there, had none).
+  set drives_buffers 0
+  foreach iterm [gate_loads $net] {
+    if {[gate_tree_buffer [$iterm getInst]]} {
+      set drives_buffers 1
+    }
+  }
+  if {$flattened && $drives_buffers} {
     if {![regexp {^ICGx4_(ASAP7_75t_[RLS]+)$} [[$inst getMaster] getName] -> flavour]} {
       utl::error FLW 39 "clock gate [$inst getName] is [[$inst getMaster] getName], not the ICGx4 of the tree stage"
     }
