@@ -163,9 +163,11 @@ utl::report "clock gates: $root_buffers_taken root buffers and $fanout_buffers_t
 # more than 64 um is halved along its longer side, and each half again until
 # every group spans 64 um or less: a buffer of the leaf driver's size, on
 # the same input net, takes each group after the first, and each buffer goes
-# to the middle of its group; a group of fewer than 4 registers is not
-# halved. The leaf balancing below then times each group as a leaf of its
-# own.
+# to the middle of its group. A group of two or three registers is halved
+# as well: in run f7, with groups of fewer than 4 registers kept whole, one
+# error buffer leaf of 3 registers over 85.3 um stayed as it was, and its
+# far pin read 67.8 ps of clock slew at TT at sign-off (the one slew miss).
+# The leaf balancing below then times each group as a leaf of its own.
 set ::leaf_span_limit 64.0
 proc iterm_center {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -205,7 +207,7 @@ proc leaf_halves {registers} {
 }
 # halves again until each group spans at most the limit
 proc leaf_groups {registers} {
-  if {[llength $registers] < 4 || [gate_span $registers] <= $::leaf_span_limit} {
+  if {[llength $registers] < 2 || [gate_span $registers] <= $::leaf_span_limit} {
     return [list $registers]
   }
   set groups {}

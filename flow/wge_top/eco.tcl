@@ -76,6 +76,14 @@ foreach name $::balance_cells {
 }
 
 # functional mode, with the route stage's constraints
+# Its margin is 30 ps, where shift mode's is 15 ps (eco_session.tcl): in run
+# f7 this repair left functional hold at +15.0 ps on its own reading, and
+# sign-off read -13.0 ps at FF on 21 endpoints of the rerouted layout (scan
+# hops and input-register paths in the distributor), a shift of 28 ps; shift
+# mode, repaired with 15 ps, passed there. ECO_FUNC_HOLD_MARGIN (ps) sets
+# another for a trial run.
+set hold_margin [expr {[info exists ::env(ECO_FUNC_HOLD_MARGIN)] ? $::env(ECO_FUNC_HOLD_MARGIN) : 30}]
+utl::report "functional mode: hold margin $hold_margin ps"
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]
