@@ -30,6 +30,13 @@ else
   previous="$results/$((stage - 1)).inputs"
   outputs=$(ls "$results" | grep "^${stage}_" | sort)
 fi
+# Synthesis also owns ORFS's clock period file, which ORFS makes from the
+# constraints file and puts before synthesis: in a new checkout its date
+# fell behind the constraints', and ORFS synthesized a kept level again
+# (a trial on a copy of run f7's build).
+if [ "$stage" = 1 ] && [ -f "$results/clock_period.txt" ]; then
+  outputs="clock_period.txt $outputs"
+fi
 [ -f "$previous" ] || previous=/dev/null
 sum=$(cat "$@" "$previous" | sha256sum | cut -d' ' -f1)
 
