@@ -76,14 +76,13 @@ foreach name $::balance_cells {
 }
 
 # functional mode, with the route stage's constraints
-# Its margin is 30 ps, where shift mode's is 15 ps (eco_session.tcl): in run
-# f7 this repair left functional hold at +15.0 ps on its own reading, and
-# sign-off read -13.0 ps at FF on 21 endpoints of the rerouted layout (scan
-# hops and input-register paths in the distributor), a shift of 28 ps; shift
-# mode, repaired with 15 ps, passed there. ECO_FUNC_HOLD_MARGIN (ps) sets
-# another for a trial run.
-set hold_margin [expr {[info exists ::env(ECO_FUNC_HOLD_MARGIN)] ? $::env(ECO_FUNC_HOLD_MARGIN) : 30}]
-utl::report "functional mode: hold margin $hold_margin ps"
+# It keeps shift mode's margin of 15 ps (eco_session.tcl). In run f7 this
+# repair left functional hold at +15.0 ps on its own reading, and sign-off
+# read -13.0 ps at FF on 21 endpoints of the rerouted layout, a shift of
+# 28 ps. A margin of 30 ps was tried on f7's routed top (trial e17): the
+# repair stopped at its 5% buffer limit with +8.5 ps and setup +12.9 ps
+# on its reading (f7: +15.0 and +32.5 ps), because the repair spreads its
+# buffers over every endpoint under the margin before it lifts the worst.
 set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/5_route.sdc
 set_propagated_clock [all_clocks]

@@ -75,8 +75,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # they are routed, and every net is routed again after the repair. In run
 # e1 a margin of 5 ps left functional hold at 5.0 ps in this reading and at
 # -9.2 ps in sign-off's (FF, two endpoints), so the margin covers that 14 ps
-# shift (ECO_HOLD_MARGIN, in ps, sets another for a trial run). The
-# functional repair sets its own, larger margin (eco.tcl).
+# shift (ECO_HOLD_MARGIN, in ps, sets another for a trial run).
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15}]
 # The global route stage no longer repairs hold (flow/wge_top/route_prepare.tcl),
 # so the functional repair here may use 5%, as the shift-mode one does.
