@@ -1,20 +1,17 @@
-# Clock gates of the top at the tree stage, for a trial or a run's record:
-# for each clock gate, its clock pin's arrival, the buffer levels below it
-# (buffers and other loads on each level) and the arrivals of the register
-# clock pins below it at SS, with the placement estimate (the mean of early
-# and late, flow/lib/clock_latency.tcl), then a summary over every register clock pin of the core clock. Run in the
-# flow's environment, from a trial folder:
+# Clock gates of the top at the tree stage or on a routed database, for a
+# trial or a run's record: for each clock gate, its clock pin's arrival, the
+# buffer levels below it (buffers and other loads on each level) and the
+# arrivals of the register clock pins below it at SS, the mean of early and
+# late (flow/lib/clock_latency.tcl), then a summary over every register
+# clock pin of the core clock. Run in the flow's environment, from a trial
+# folder, at the tree stage (the placement estimate):
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/wge_top/config.mk run \
 #     RUN_SCRIPT=scripts/gate_stats.tcl STATS_ODB=4_1_cts.odb
-# It reads the results folder's 4_cts.sdc, and prints lines that begin with
-# GATE and SUMMARY.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(STATS_ODB) 4_cts.sdc
-source $::env(LAYER_PARASITICS_FILE)
-source flow/lib/clock_latency.tcl
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+# or on a routed database with its extraction:
+#     ... STATS_ODB=6_final.odb STATS_SDC=6_final.sdc STATS_SPEF=<path of 6_final.spef>
+# It reads the results folder's 4_cts.sdc unless STATS_SDC names another,
+# and prints lines that begin with GATE and SUMMARY.
+source scripts/clock_session.tcl
 
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
