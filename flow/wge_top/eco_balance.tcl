@@ -35,8 +35,10 @@
 #   leaf drivers.
 # The stage delay is the mean over the chains in place. The nets inside a
 # chain and the new leaf nets are short, and the later sessions estimate
-# them again (eco_session.tcl); a routed net that gains a new load where
-# one was keeps its extraction, since its wires stay where they were.
+# them again (eco_session.tcl), as they do the net that stays where a
+# removal joins two, and the net that a new leaf driver's registers leave;
+# a routed net that gains a new load where one was keeps its extraction,
+# since its wires stay where they were.
 #
 # Two moves of late clock gates, whose registers have no chain to give
 # back, were tried on f4's routed top and left out. Moving every late gate
@@ -319,6 +321,9 @@ dict for {net entries} $groups {
         -location [list [mean $xs] [mean $ys]] -buffer_name $buffer
       dict set ::chain_nets [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getName] 1
       lassign [driver_input [lindex $pins 0]] driver input
+      # the net that the registers left, whose extraction still holds them
+      # and has no node for the new driver's input
+      dict set ::chain_nets [[sta::sta_to_db_net [get_nets -of_objects $input]] getName] 1
       new_cell $driver
       set offset $driver_delay
       incr split
@@ -357,7 +362,16 @@ dict for {net entries} $groups {
       }
       dict unset ::new_cells $buffer
     }
-    mark_chain_net $input
+    # The removal joins the nets around each buffer into one, and the one
+    # that stays may be a short chain net whose extraction has no node for
+    # its new driver and loads: in run f7 a whole chain ahead of an error
+    # buffer's leaf went, the chain's last net (net3867) took over its fan-
+    # out buffer's net with 7 loads over 125 um, and the hold repairs read
+    # that net's old stub, so the leaves' registers came 40 ps early on the
+    # ECO's reading and its hold repair passed a path that sign-off read at
+    # -13.0 ps at FF. The net that stays is estimated again, whatever
+    # drives it.
+    dict set ::chain_nets [[sta::sta_to_db_net [get_nets -of_objects $input]] getName] 1
     incr removed [llength $late]
   }
   foreach entry $entries {
