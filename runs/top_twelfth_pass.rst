@@ -6,9 +6,10 @@ markers among the channel maxima's ICGx8DC gates, one clock slew pin on a
 leaf of 3 registers over 85 um, and the flat core clock at 509.9 to
 615.5 ps at SS (skew 105.5 ps). This pass reads f7's routed clock tree
 against the tree stage's estimate, finds why the ECO's hold repair misread
-the distributor's paths, tries a larger hold margin on f7's routed top
-(trial e17, reverted), and runs f8 from a fresh clone of 2067491 with the
-maxima's gates kept at ICGx4 and every long leaf halved.
+the distributor's paths and fixes the stale extraction behind it, tries a
+larger hold margin on f7's routed top (trial e17, reverted), and runs f8
+from a fresh clone of 580da75 with the maxima's gates kept at ICGx4 and
+every long leaf halved.
 
 f7's routed tree against the tree stage's estimate
 --------------------------------------------------
@@ -161,25 +162,45 @@ f7's worst hold path (sign-off, func FF) is a scan hop from
 of ``u_distributor/gen_error[3].u_buffer/words_q[1][115]``, with no hold
 buffer: the ECO's repair, with its 15 ps margin, had read it at +15 ps or
 more. Its capture branch runs through error buffer 3's fan-out buffer,
-which in the final layout drives its leaf buffers directly with 40.9 fF.
-Before the ECO the routed layout had a net
-``clknet_1_1__leaf_u_distributor/gen_error[3].u_buffer/load_clk`` there
-(it is in the ECO's extraction, ``5_4_eco_routed.spef``); the ECO's leaf
-balance removed delay buffers on that branch (90 removed in all), the net
-is gone from the final layout, and the ECO's sessions logged it among the
-extraction's nets that they could not find (OpenSTA STA-1650: 2,000
-warnings, the message limit of each of two sessions, with 114 names, among
-them error buffer 0's, the activation's and 12 of the drain arbiter's leaf
-nets, 13 of the maxima's gate nets and 29 removed delay buffers' nets). The balance's
-91 rewired nets are then timed from placement, with the clock wire figures
-that the table above shows to be short by up to half in this region. The
-capture clock was read early, the hold repair passed the path, and the
-final extraction read it at -13.0 ps.
+which in the final layout drives 7 loads over 125.3 um (40.9 fF at FF).
 
-So the hold miss and the late distributor registers have one cause: the
-clock wires to the distributor are longer routed than estimated, and the
-ECO's hold repair reads the nets that its leaf balance rewired from that
-estimate. Leads, not yet built: route and extract the nets that the leaf
+Scratch sessions on f7's ECO databases listed that buffer's output net.
+Before the ECO's leaf balance (``5_4_eco_clock.odb``) it was
+``clknet_1_1__leaf_u_distributor/gen_error[3].u_buffer/load_clk``, with
+two delay chains of the tree stage among its loads. The balance removed
+both chains (90 delay buffers removed in all); each removal joins the nets
+around a buffer, and the net that stayed is ``net3867``, the last net of
+one chain, which then carried the fan-out buffer's 7 loads. ``net3867`` is
+in the ECO's extraction (``5_4_eco_routed.spef``) as the short wire between
+the chain's last buffer and one leaf buffer, with no node for its new
+driver and loads, and the balance did not list it for estimating again: it
+listed a chain's net only while a delay buffer still drove it. The ECO's
+sessions logged the vanished nets (OpenSTA STA-1650: 2,000 warnings, the
+message limit of each of two sessions, with 114 names, among them error
+buffer 0's, the activation's and 12 of the drain arbiter's leaf nets, 13
+of the maxima's gate nets and 29 removed delay buffers' nets).
+
+A scratch session that reads the balanced database as the ECO's hold
+repair does (the placement estimate for every net, then the extraction,
+then the estimate again for the listed nets; SS, the mean of early and
+late) put the capture register's clock pin at 536.3 ps and the launch
+register's at 569.0 ps; the final extraction reads 575.8 and 560.1 ps.
+The capture clock was read 39.5 ps early, the hold repair passed the path,
+and sign-off read it at -13.0 ps at FF.
+
+The fix (580da75, ``flow/wge_top/eco_balance.tcl``): the net that stays
+where a removal joins two, and the net that a new leaf driver's registers
+leave, are listed for estimating again, whatever drives them. Run again on
+f7's layout (the balance alone, then the same scratch session), the
+balance listed 125 nets in place of 91 and the capture register read
+553.4 ps: 17.1 ps of the 39.5 ps came back. The rest is the placement
+estimate's shortfall on that 125 um net, and the launch register still
+reads 8.9 ps late.
+
+So the hold miss and the late distributor registers have one cause in
+common, the clock wires to the distributor being longer routed than
+estimated, and one of their own, the stale extraction that the balance
+left. Leads, not yet built: route and extract the nets that the leaf
 balance rewires before the hold repairs; balance the tree stage on the
 global router's wires instead of the placement estimate; give the upper
 levels to the distributor larger drivers on the upper layers.
@@ -204,8 +225,8 @@ comes before synthesis. ``scripts/keep_stage.sh`` now renews the clock
 period file with synthesis's results when synthesis is kept (1007217);
 the trial then kept every stage up to the ECO, as intended.
 
-The change (2067491)
---------------------
+The tree stage's change (d463c53, 2de39a8)
+------------------------------------------
 
 In ``flow/wge_top/cts_finish.tcl``:
 
@@ -217,7 +238,7 @@ In ``flow/wge_top/cts_finish.tcl``:
   registers, so that f7's leaf of 3 registers over 85.3 um, the one clock
   slew miss, becomes three leaves.
 
-Trial t17 at the tree stage (the tree stage of 2067491 alone, 4 threads,
+Trial t17 at the tree stage (the tree stage of 2de39a8 alone, 4 threads,
 on f5's placement, as t15 and t16): 2 gates made ICGx8DC, 9 leaves split
 with 18 buffers (the 3-register leaf into three of 1), setup +53.6 ps,
 hold 0.0 ps, top registers 496.8 to 548.2 ps (mean 518.0) on the estimate.
