@@ -643,3 +643,58 @@ and DRC counts are not available before routing ("-").
      - -
      - -
      - `eleventh pass <top_eleventh_pass.rst>`_
+   * - t17
+     - wge_top
+     - tree stage of 2de39a8 (maxima gates kept at ICGx4, leaves of 2 or 3 registers halved too), as t15 (2 gates ICGx8DC, 9 leaves split with 18 buffers; top registers 496.8 to 548.2 ps)
+     - +53.6
+     - -
+     - 0.0
+     - -
+     - -
+     - -
+     - -
+     - `twelfth pass <top_twelfth_pass.rst>`_
+   * - e17
+     - wge_top
+     - ECO again on a copy of f7's routed top with a 30 ps functional hold margin, stopped before its routing (the repair stopped at its 5% limit with +8.5 ps and setup +12.9 ps on its reading, against f7's +15.0 and +32.5)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `twelfth pass <top_twelfth_pass.rst>`_
+   * - f8
+     - wge_tile
+     - from a fresh clone of 580da75, the same layout as f7's, sign-off (PASS; with --release, PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `twelfth pass <top_twelfth_pass.rst>`_
+   * - f8
+     - wge_dequant
+     - from the same clone, the same layout as f7's, sign-off (PASS; with --release, PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `twelfth pass <top_twelfth_pass.rst>`_
+   * - f8
+     - wge_top
+     - GDS from synthesis at 580da75 (maxima gates at ICGx4, short long leaves halved, the leaf balance's joined nets estimated again), sign-off (FAIL: setup -25.2 ps on 9 stream inputs, hold -18.5 ps at FF on 33 endpoints and -17.6 ps in shift mode, the V1 row stale; clock slew 60.022 ps on one pin open; IR and a shift-mode item tool items), checks (flat timing and clock latency fail)
+     - -25.2
+     - -55.8
+     - -18.5
+     - 0
+     - 0
+     - 38,419
+     - 5,955
+     - `twelfth pass <top_twelfth_pass.rst>`_

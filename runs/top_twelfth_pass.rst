@@ -242,3 +242,136 @@ Trial t17 at the tree stage (the tree stage of 2de39a8 alone, 4 threads,
 on f5's placement, as t15 and t16): 2 gates made ICGx8DC, 9 leaves split
 with 18 buffers (the 3-register leaf into three of 1), setup +53.6 ps,
 hold 0.0 ps, top registers 496.8 to 548.2 ps (mean 518.0) on the estimate.
+
+Run f8
+------
+
+f8 was one ``make -k -j2 signoff`` from a fresh clone of 580da75, started
+at 21:34 and took 238 minutes (folder ``/var/cache/wge/rel13`` on this
+machine). Two earlier starts of the same kind, at 1007217 (with the 30 ps
+margin) and at 2067491, were stopped within 15 minutes, once the trials
+above changed the commit. The partitions passed sign-off again
+(``SIGNOFF PASS wge_tile: 28 passed``, ``SIGNOFF PASS wge_dequant: 28
+passed``, the same figures as f7's), and ``signoff run --release`` on each,
+in folders of their own, read ``SIGNOFF PASS wge_tile: 29 passed`` and
+``SIGNOFF PASS wge_dequant: 29 passed``. The top's tree stage read as t17:
+2 gates made ICGx8DC, 9 leaves split with 18 buffers, 3,173 hold buffers,
+setup +53.6 ps.
+
+The ECO on the routed top, from its log (SS, the ECO's readings):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - f7
+     - f8
+   * - top registers before the leaf balance (extraction)
+     - 497.4 to 627.3 ps, mean 555.5
+     - 496.4 to 632.3 ps, mean 553.0
+   * - leaf balance
+     - 31 added, 90 removed, 2 leaf drivers; 91 nets listed
+     - 35 added, 100 removed, 2 leaf drivers; 136 nets listed
+   * - top registers after it, as the balance predicts them
+     - 513.0 to 608.0 ps
+     - 512.1 to 625.1 ps
+   * - shift-mode hold, before and after its repair
+     - -90.5 to +3.5 ps, 3,525 buffers (its 10% limit)
+     - -87.7 to -69.2 ps, 3,516 buffers (its 10% limit), 226 endpoints under 0
+   * - functional hold before and after its repairs; setup
+     - -35.6 to +15.0 ps; +32.5 ps
+     - -69.0 to -13.7 ps (its 5% limit); +23.3 ps
+
+The shift-mode repair stopped on the scan input retiming flop of
+``scan_in[14]``: it read -106.8 ps there, reached -69.2 ps after 20
+iterations and moved no further in 3,100 more, while it spent its buffers
+on the other 6,188 endpoints. f7's repair, with the same flop at -98.2 ps,
+closed it. A scratch session on both balanced databases, read as the
+ECO's repairs read them, put the retiming flops' clock pins at 508.8 ps
+(f7) and 513.6 ps (f8), where f7's final extraction reads 548.3 ps: the
+flops' clock, too, is read early from the estimate. Why f8's repair could
+not lift this flop was not found in this pass.
+
+The project's checks on f8's final databases (flat, both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - f7
+     - f8
+   * - func SS setup / hold
+     - +72.1 / -1.6 ps
+     - -25.7 ps (9 endpoints) / -8.0 ps (3)
+   * - func FF hold
+     - -13.0 ps (21 endpoints)
+     - -18.5 ps (33)
+   * - shift SS / FF hold
+     - -1.6 / -13.0 ps (22 endpoints, none a scan input)
+     - -21.8 / -41.6 ps (65 endpoints at FF, the scan inputs into their retiming flops the worst)
+   * - core clock at SS: min, max, mean, skew
+     - 509.9, 615.5, 542.6, 105.5 ps
+     - 507.4, 616.1, 541.9, 108.7 ps
+   * - core clock skew at FF
+     - 80.1 ps
+     - 83.6 ps
+   * - test_clk at SS: min, max, skew; skew at FF
+     - 502.9, 647.7, 144.8 ps; 103.7 ps
+     - 502.4, 648.3, 145.9 ps; 105.5 ps
+   * - clk_out from the PLL output, SS / FF
+     - 136.2 / 65.7 ps
+     - 135.9 / 65.7 ps
+
+The earliest sinks are now two of the distributor's own registers on the
+tree's leaves (507.4 ps); the maxima's registers, behind ICGx4 gates again,
+are no longer among them. Scan shift, four-state, scan isolation, PLL halo,
+area, VDDA (0.54%) and the spread drop check (1.48%) pass, and their
+planted twins fail as they must.
+
+Sign-off's verdict on the top, with the pending list of 580da75 (f7's
+rows)::
+
+   SIGNOFF FAIL wge_top (not signed off): 24 passed; failed: drc, slack; open: ir, clocks, constrained
+
+- drc: no marker; the V1.S.2 row fails as stale. Keeping the maxima's
+  quarter gates at ICGx4 removed the four markers of f7.
+- clocks: clock slew 60.022 ps at TT on one pin,
+  ``gen_error_bus[2].u_middle/out_data[26]``, open under the slew row (f7
+  67.8 ps); the core clock's port skew passes.
+- slack: setup -25.2 ps at SS on 9 endpoints, the stream inputs
+  ``op_tdata`` into ``u_distributor/u_input/out_data``, each through up to
+  13 hold buffers of the tree stage's and the ECO's repairs (the input
+  delay counts from a register's arrival, and the capture clock comes
+  through the input gates' branch, about 75 ps later routed than the tree
+  stage estimated on f7); hold in func mode -8.0, -14.2 and -18.5 ps at SS,
+  TT and FF (3, 13 and 33 endpoints), the worst a scan hop into error
+  buffer 1's registers; hold in shift mode -15.2 to -17.6 ps on one or two
+  of the 520 endpoints that sign-off's shift mode times
+  (``u_clocking/u_status_sync/q[0]`` into the lock qualifier's stop
+  synchronizer).
+- ir and constrained: the tool rows, unchanged (VSS 2.03%; 16 scan
+  outputs unconstrained in shift mode).
+
+So f8 closes the V1 markers and nearly the clock slew, but its ECO, now
+reading the rewired clock nets as they stand, finds more hold to repair
+than its buffer limits allow, and its repairs leave setup and hold worse
+than f7's. f7 stays the best routed top and the base of the hand-off
+(release 1.0). The pending list now names f8's rows (the V1 row out; rows
+for setup and shift-mode hold in).
+
+What f8 leaves for the next pass:
+
+- The ECO's repairs now see misses that f7's did not, and run out of
+  buffers: the shift-mode repair on a scan input flop that it cannot lift,
+  the functional repair after it. Find why the scan input flop cannot be
+  lifted (its input path already holds 5 to 10 buffers through the port
+  buffer), and repair hold before the leaf balance adds to the misses, or
+  give the repairs their own budgets by mode.
+- The clock wires to the distributor, 40 to 75 ps later routed than
+  estimated, set both the latest registers (R14) and the hold and setup
+  tension at the distributor's inputs; the tree stage needs a wire model
+  for that region, or larger drivers on the upper layers there. Global
+  routing's parasitics with the platform's layer figures were tried on f7's
+  tree stage as that model: they put the top's registers at 535.5 to
+  703.9 ps (mean 642.8), 92 ps later than the final extraction on average,
+  so they need their own calibration first.

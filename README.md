@@ -23,8 +23,38 @@ Status
 
 The design is not signed off. Release 1.0 is run f7, one `make -k -j2 signoff` from a fresh clone
 of 843572b (241 minutes on this machine; record [runs/top_eleventh_pass.rst](runs/top_eleventh_pass.rst)),
-and the hand-off is built from its databases. Both partitions are signed off; the top is not. All
-figures below are f7's unless a row names another run.
+and the hand-off is built from its databases. Both partitions are signed off; the top is not. The
+latest run is f8, at 580da75, described first; its top is worse than f7's on timing, so f7 stays the
+release and the figures below the f8 paragraph are f7's unless a row names another run.
+
+Run f8 ([runs/top_twelfth_pass.rst](runs/top_twelfth_pass.rst)) was one `make -k -j2 signoff` from a
+fresh clone of 580da75 (238 minutes). Its changes, each from a cause read on f7: the channel maxima's
+quarter gates stay ICGx4 (f7's four V1.S.2 markers lay among their ICGx8DC cells), long leaves of 2 or
+3 registers are halved too (f7's one clock slew pin), and the ECO's leaf balance lists for estimating
+again the nets that it joins or empties (on f7 it left a chain's short net, with its stub extraction,
+carrying an error buffer's fan-out of 125 um, and the hold repair read those registers 40 ps early).
+Results:
+
+- `SIGNOFF PASS wge_tile: 28 passed` and `SIGNOFF PASS wge_dequant: 28 passed` (the same layouts and
+  figures as f7's), and with `signoff run --release` on each `SIGNOFF PASS wge_tile: 29 passed` and
+  `SIGNOFF PASS wge_dequant: 29 passed`.
+- `SIGNOFF FAIL wge_top (not signed off): 24 passed; failed: drc, slack; open: ir, clocks,
+  constrained`, with the pending list of 580da75 (f7's rows). No DRC marker: the V1 row failed as stale.
+  Clock slew 60.022 ps on one pin (f7 67.8 ps). Failed: setup -25.2 ps at SS on 9 stream inputs into
+  the input skid's output registers, through up to 13 hold buffers; hold -18.5 ps at FF on 33 endpoints
+  in func mode and -17.6 ps in shift mode on one. The ECO's repairs, now reading the rewired clock nets
+  as they stand, found more hold to repair than their buffer limits allow (shift mode stopped at -69.2 ps
+  on a scan input retiming flop, functional mode at -13.7 ps).
+- With the pending list updated from f8 (the V1 row out, rows for setup and shift-mode hold in), sign-off
+  on the same database reads as given in the record's last lines.
+- Checks: flat func setup -25.7 ps, hold -18.5 ps at FF, shift hold -41.6 ps at FF (the scan inputs);
+  core clock 507.4 to 616.1 ps at SS, skew 108.7 ps; test_clk 502.4 to 648.3 ps, skew 145.9 ps. The
+  other checks pass and their planted twins fail.
+- A reading of f7's routed clock tree against the tree stage's estimate: the clock pins of the
+  distributor's gates arrive 40 to 75 ps later routed than estimated, the statistics unit's 23 to 31 ps,
+  the rest within 17 ps. That, and not the leaves, keeps the distributor's registers late (R14).
+
+The release 1.0 figures (f7):
 
 - `SIGNOFF PASS wge_tile: 28 passed` and `SIGNOFF PASS wge_dequant: 28 passed` (tile setup
   +99.9 ps, hold +6.0 ps; dequantizer +67.0 ps, +4.0 ps), and with `signoff run --release` on each
@@ -81,8 +111,9 @@ and the ECO's shift-mode repair counts the scan inputs 25 ps earlier (f5's flat 
 | Coverage | 90% of lines and branches | 99.63% and 98.62% | e1 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 20 of 20 in control in the top's sign-off (the three survivors are listed below) | f7 |
 
-The sign-off figures come from f7's own sign-off runs (`signoff run --record`, which wrote
-`runs/signoff.csv`), and the flat figures from the project's checks on f7's final databases.
+The sign-off figures come from f7's own sign-off runs (`signoff run --record`), and the flat figures
+from the project's checks on f7's final databases. `runs/signoff.csv` now holds f8's recorded figures
+(its top: setup -25.2 ps, hold -18.5 ps); f7's are in it at 3c24361.
 
 ### Release 1.0
 
@@ -104,9 +135,9 @@ with its figure and cause (in [signoff/pending](signoff/pending) and the record)
 - Four V1.S.2 markers among the channel maxima's ICGx8DC gates, which the tree stage sizes where a
   gate drives its 8 registers directly; f5, without them, had none. Branch `maxima-icg4` (a801bb4)
   keeps such gates at ICGx4; its tree stage alone (trial t16) made 2 gates ICGx8DC in place of 130,
-  with setup +53.6 ps and the top's registers at 496.8 to 548.2 ps. It is not routed.
+  with setup +53.6 ps and the top's registers at 496.8 to 548.2 ps. Routed in f8 (580da75): no marker.
 - Clock slew 67.8 ps on one pin, on a leaf of 3 registers over 85 um that the tree stage leaves
-  whole.
+  whole. f8 halves such leaves; it read 60.022 ps on another pin.
 - Sign-off's own shift-mode timing at the top clocks 284 of its 8,580 register clock pins, because
   the lock gate's enable is constant 0 in test mode and its timer then takes the gate's output as
   0, so the scan outputs are unconstrained there (a tool item, tried again with 1.6d on f5's
@@ -137,14 +168,14 @@ Weaknesses that the runs, the checks and the review found, not yet fixed:
   CORE only).
 - The ECO's clock leaf balance predicts its result from delays measured before its edits and measures
   nothing after them; a moved pin on a routed net keeps the net's extraction, which has no node for it.
-  On f7 it predicted the top's registers at 513.0 to 608.0 ps, and the flat check read 509.9 to
-  615.5 ps after the ECO's routing. The ECO's hold repairs read the nets that it touched from
-  placement and then route every signal net again: on f7 they read +15.0 ps, and sign-off -13.0 ps.
+  The nets that it joins or empties are estimated again from placement since 580da75, but the
+  placement estimate itself reads the distributor's clock wires short (on f7 the retiming flops of the
+  scan inputs 39.5 ps early). The ECO's hold repairs then route every signal net again.
 - The global route stage no longer repairs hold, so the ECO's repairs carry all of the routed hold
-  misses (f5: 1,542 buffers in shift mode, within its 10%; f7: 3,525, stopped at the 10% limit with
-  +3.5 ps on its reading).
-- The tree stage halves no leaf of fewer than 4 registers, so a leaf of 3 registers over 85 um
-  stays whole (f7's one clock slew miss).
+  misses (f7: 3,525 buffers in shift mode, at the 10% limit with +3.5 ps on its reading; f8: 3,516 at
+  the limit with -69.2 ps, one scan input flop that the repair could not lift, for a reason not found).
+- The stream inputs' paths carry up to 13 hold buffers against the late input-gate branch, and in f8
+  they broke setup (-25.2 ps).
 - `flow/wge_top/eco_balance.tcl` repeats two small procedures of `flow/wge_top/cts_finish.tcl`, kept
   apart since f5 (when the tree stage's inputs were to stay those its tree stage ran with), not yet
   merged.
