@@ -356,8 +356,11 @@ So f8 closes the V1 markers and nearly the clock slew, but its ECO, now
 reading the rewired clock nets as they stand, finds more hold to repair
 than its buffer limits allow, and its repairs leave setup and hold worse
 than f7's. f7 stays the best routed top and the base of the hand-off
-(release 1.0). The pending list now names f8's rows (the V1 row out; rows
-for setup and shift-mode hold in).
+(release 1.0). The pending list now names f8's rows (688270d: the V1 row
+out; rows for setup and shift-mode hold in), and a sign-off run on f8's
+database with it, in a folder of its own (4 threads), read::
+
+   SIGNOFF OPEN wge_top (not signed off): 26 passed; open: ir, slack, clocks, constrained
 
 What f8 leaves for the next pass:
 

@@ -45,8 +45,9 @@ Results:
   in func mode and -17.6 ps in shift mode on one. The ECO's repairs, now reading the rewired clock nets
   as they stand, found more hold to repair than their buffer limits allow (shift mode stopped at -69.2 ps
   on a scan input retiming flop, functional mode at -13.7 ps).
-- With the pending list updated from f8 (the V1 row out, rows for setup and shift-mode hold in), sign-off
-  on the same database reads as given in the record's last lines.
+- With the pending list updated from f8 (688270d: the V1 row out, rows for setup and shift-mode hold
+  in), sign-off on the same database, in a folder of its own (4 threads), read `SIGNOFF OPEN wge_top
+  (not signed off): 26 passed; open: ir, slack, clocks, constrained`; DRC passes.
 - Checks: flat func setup -25.7 ps, hold -18.5 ps at FF, shift hold -41.6 ps at FF (the scan inputs);
   core clock 507.4 to 616.1 ps at SS, skew 108.7 ps; test_clk 502.4 to 648.3 ps, skew 145.9 ps. The
   other checks pass and their planted twins fail.
