@@ -175,9 +175,10 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
 # pll controls
 # DIV, EN and RST are ring registers that the PLL samples on REF_CLK, a crossing from ring_clk to ref_clk.
-# DIV and EN change only while RST is held, because the ring node refuses any other write to them, and RST
-# falls at least one ring cycle after them. Every wire is bounded within one core period, far inside that
-# cycle, so the PLL leaves reset with settled controls. A release of RST next to a reference edge only
-# moves the start of the lock count by one reference cycle. Hold is not checked.
+# DIV and EN change only while RST is held, because the ring node refuses any other write to them and the
+# rst_n synchronizer raises RST before they are cleared. RST falls at least one ring cycle after them. Every
+# wire is bounded within one core period, far inside that cycle, so the PLL leaves reset with settled
+# controls. A release of RST next to a reference edge only moves the start of the lock count by one
+# reference cycle. Hold is not checked.
 set_max_delay -ignore_clock_latency 1176 -from [get_clocks ring_clk] -to [get_clocks ref_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ref_clk]

@@ -509,7 +509,7 @@ register or field is ignored and answered with status 0.
      - ``JOBS_DONE``
      - core
      - RO
-     - [31:0] jobs whose last next-scale beat was accepted
+     - [31:0] jobs started since the core reset whose last next-scale beat was accepted
      - 0, by any core reset
    * - 0x12
      - ``CORE_STATUS``
@@ -560,7 +560,8 @@ The PLL (``u_pll``, ``npu_pll``) has its signal pins at the west end of its sout
      - ``PLL_CTRL.EN``, forced to 0 in test mode
    * - ``RST``
      - in
-     - ``PLL_CTRL.RST`` after the register-stop sequencing, forced to 1 in test mode
+     - ``PLL_CTRL.RST`` after the register-stop sequencing, forced to 1 in test mode and while
+       ``rst_n`` is asserted
    * - ``LOCK``
      - out
      - asynchronous lock flag, to the lock qualifier and to ``PLL_STATUS.LOCK`` through synchronizers

@@ -112,13 +112,13 @@ reason = "The address is loaded a ring cycle before the request rises and is hel
 scheme = "static"
 from = ["u_ring_node.u_ring_registers.en_q"]
 to = ["u_pll.EN"]
-reason = "EN is written only while the PLL's RST pin is high, and RST falls a ring cycle after the write at the earliest, so the PLL never runs while EN moves."
+reason = "EN changes only while the PLL's RST pin is high: a write is refused while the pin is low, and rst_n raises the pin through its synchronizer before it clears EN. RST falls a ring cycle after a write at the earliest, so the PLL never runs while EN moves."
 
 [[crossing]]
 scheme = "static"
 from = ["u_ring_node.u_ring_registers.pll_div"]
 to = ["u_pll.DIV"]
-reason = "DIV is written only while the PLL's RST pin is high, and RST falls a ring cycle after the write at the earliest, so the PLL never runs while DIV moves."
+reason = "DIV changes only while the PLL's RST pin is high: a write is refused while the pin is low, and rst_n raises the pin through its synchronizer before it clears DIV. RST falls a ring cycle after a write at the earliest, so the PLL never runs while DIV moves."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,21 +129,21 @@ reason = "LOCK and the lock qualifier reach PLL_STATUS through a two-flop synchr
 
 [[crossing]]
 scheme = "reset"
-from = ["u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+from = ["u_ring_node.u_ring_registers.rst_q", "u_clocking.u_ring_pll_reset_sync.released", "u_pll.LOCK"]
 to = ["u_clocking.u_lock_qualifier.u_lock_sync.meta", "u_clocking.u_lock_qualifier.u_lock_sync.released"]
 reason = "The RST pin and LOCK clear the lock qualifier asynchronously, and its reset synchronizer on the PLL output releases that clear after two edges."
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+from = ["rst_n", "u_ring_node.u_ring_registers.rst_q", "u_clocking.u_ring_pll_reset_sync.released", "u_pll.LOCK"]
 to = ["u_clocking.u_lock_qualifier.lock_count", "u_clocking.u_lock_qualifier.qualified_q", "u_clocking.u_lock_qualifier.core_ready"]
 reason = "The lock count, the qualifier and core readiness share the asynchronous clear of the lock synchronizer. When it is released they load 0 for two edges, because the synchronizer's output is still low and readiness follows the qualifier flop, so a release near an edge cannot leave them in another state."
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.u_ring_registers.rst_q", "u_pll.LOCK"]
+from = ["u_ring_node.u_ring_registers.rst_q", "u_clocking.u_ring_pll_reset_sync.released", "u_pll.LOCK"]
 to = ["u_clocking.u_lock_gate.u_icg.ENA", "u_pll.RST"]
-reason = "These terms can only close the lock gate, because the qualifier flop is held clear while RST is high or LOCK is low and sets only through the lock synchronizer and count. RST rises only after the qualifier has been seen clear in the ring domain or rst_n has cleared it, and it falls a ring cycle after any change of DIV or EN."
+reason = "These terms can only close the lock gate, because the qualifier flop is held clear while RST is high or LOCK is low and sets only through the lock synchronizer and count. RST rises only after the qualifier has been seen clear in the ring domain, or with rst_n, which clears the qualifier at the same moment, and it falls a ring cycle after any change of DIV or EN."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -18,6 +18,7 @@ module wge_grad_output (
 );
 
   logic         main_valid_q;
+  logic         held_q;
   logic         skid_valid_q;
   logic         ready_q;
   logic [130:0] main_q;
@@ -60,6 +61,18 @@ module wge_grad_output (
     end
   end
 
+  // A beat held across an engine reset belongs to a job that the reset ended, so its
+  // transfer must not count as a finished job.
+  always_ff @(posedge clk) begin
+    if (!hold_n) begin
+      held_q <= 1'b0;
+    end else if (!rst_n) begin
+      held_q <= main_valid_q && !transfer;
+    end else if (transfer) begin
+      held_q <= 1'b0;
+    end
+  end
+
   // output register; grad_tready only steers its load
   always_ff @(posedge clk) begin
     if (main_free) begin
@@ -82,7 +95,7 @@ module wge_grad_output (
     if (!rst_n) begin
       accepted_last <= 1'b0;
     end else begin
-      accepted_last <= transfer && main_q[130];
+      accepted_last <= transfer && main_q[130] && !held_q;
     end
   end
 

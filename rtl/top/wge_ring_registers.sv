@@ -61,8 +61,8 @@ module wge_ring_registers (
   logic [11:0] div_q;
   logic en_q;
   logic rst_q;
-  logic pll_reset_seen;
   logic stop_q;
+  logic stop_done;
   logic engine_reset_q;
   logic pll_refused_q;
 
@@ -75,8 +75,9 @@ module wge_ring_registers (
   logic release_rst;
   logic begin_stop;
 
-  // test clamp
-  assign pll_rst = rst_q | test_mode;
+  // The pin follows the rst_n synchronizer at once, so a power-up or scan state of the flops
+  // never reaches the PLL with RST low. The test clamp holds it in test mode.
+  assign pll_rst = rst_q | ~pll_rst_n | test_mode;
   assign pll_en = en_q & ~test_mode;
   assign pll_div = div_q;
   assign clock_stop = stop_q;
@@ -108,7 +109,6 @@ module wge_ring_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
-      stop_count <= '0;
       held_status <= STATUS_DONE;
       core_request <= 1'b0;
       response_valid <= 1'b0;
@@ -128,7 +128,6 @@ module wge_ring_registers (
               held_status <= pll_refused ? STATUS_REFUSED : STATUS_DONE;
             end else if (begin_stop) begin
               state <= PLL_STOP;
-              stop_count <= '0;
               held_status <= pll_refused ? STATUS_REFUSED : STATUS_DONE;
             end else begin
               response_valid <= 1'b1;
@@ -173,17 +172,12 @@ module wge_ring_registers (
           end
         end
 
-        // register stop: the gate closes before the RST pin rises
         PLL_STOP: begin
-          if (clock_on_ring) begin
-            stop_count <= '0;
-          end else if (stop_count == 4'(STOP_CYCLES - 1)) begin
+          if (stop_done) begin
             state <= IDLE;
             response_valid <= 1'b1;
             response_status <= held_status;
             response_data <= '0;
-          end else begin
-            stop_count <= stop_count + 4'd1;
           end
         end
 
@@ -210,20 +204,11 @@ module wge_ring_registers (
     end
   end
 
-  // PLL controls, reset by rst_n only
-  // rst_n closes the lock gate at once, but the RST pin rises only on the second ring edge of the reset
-  // and DIV and EN return to 0 after it, so the PLL never stops under an open gate and its controls
-  // never move with RST low.
-  always_ff @(posedge clk) begin
-    pll_reset_seen <= ~pll_rst_n;
-  end
-
+  // PLL controls and the register stop, reset by rst_n only
   always_ff @(posedge clk) begin
     if (!pll_rst_n) begin
-      if (rst_q) begin
-        div_q <= '0;
-        en_q <= 1'b0;
-      end
+      div_q <= '0;
+      en_q <= 1'b0;
     end else if (pll_write && pll_rst) begin
       div_q <= request_data[27:16];
       en_q <= request_data[1];
@@ -233,24 +218,32 @@ module wge_ring_registers (
   // The pin falls a cycle after a write that also sets DIV or EN, so they never change together.
   always_ff @(posedge clk) begin
     if (!pll_rst_n) begin
-      if (pll_reset_seen) begin
-        rst_q <= 1'b1;
-      end
+      rst_q <= 1'b1;
     end else if (state == PLL_RELEASE) begin
       rst_q <= 1'b0;
-    end else if (state == PLL_STOP && !clock_on_ring && stop_count == 4'(STOP_CYCLES - 1)) begin
+    end else if (stop_done) begin
       rst_q <= 1'b1;
     end
   end
 
-  // clock_stop is cleared by either reset, so an interrupted stop never leaves the core clock off
+  // register stop: the gate closes before the RST pin rises
+  assign stop_done = stop_q && !clock_on_ring && stop_count == 4'(STOP_CYCLES - 1);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !pll_rst_n) begin
+    if (!pll_rst_n) begin
       stop_q <= 1'b0;
     end else if (begin_stop) begin
       stop_q <= 1'b1;
-    end else if (state == PLL_STOP && !clock_on_ring && stop_count == 4'(STOP_CYCLES - 1)) begin
+    end else if (stop_done) begin
       stop_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pll_rst_n || !stop_q || clock_on_ring) begin
+      stop_count <= '0;
+    end else begin
+      stop_count <= stop_count + 4'd1;
     end
   end
 
