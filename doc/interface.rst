@@ -287,7 +287,8 @@ After every core reset the engine accepts and discards beats until a header beat
 Discarded beats are not errors. From then on every beat has an expected ``op_tuser`` and ``op_tlast``,
 given by the job layout above. A beat whose code or ``op_tlast`` differs from the expected one sets the
 sticky ``CORE_STATUS.FRAME_ERROR`` flag and is used as if it carried the expected code and
-``op_tlast``. The engine does not resynchronize except through a core reset. A job ends after its
+``op_tlast``. The flag is set when the engine uses the beat, which can be long after its transfer, and
+before the job's first gradient beat. The engine does not resynchronize except through a core reset. A job ends after its
 counted beats, whatever ``op_tlast`` says.
 
 
@@ -421,8 +422,10 @@ which ``ring_in_valid`` is 1. A packet is three flits in consecutive cycles: a h
 A request whose hop count is 0 is for this node. It is taken off the ring and answered with a response
 packet, whose data is the read data for a read with status 0 and 0 otherwise. A request with a
 non-zero hop count leaves with its hop count decremented, and a response passes unchanged, both two
-ring cycles after they arrive, flit by flit. The ring master keeps one request outstanding at a time.
-The time from a request to its response is not fixed.
+ring cycles after they arrive, flit by flit. The ring master sends a request only after the response
+to its previous one has arrived. A packet that reaches the node before it has answered the request it
+holds breaks this rule, and the outcome is undefined. The time from a request to its response is not
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -503,7 +506,7 @@ register or field is ignored and answered with status 0.
      - ``JOBS_STARTED``
      - core
      - RO
-     - [31:0] header beats accepted since the core reset
+     - [31:0] jobs started since the core reset (every beat used as a header)
      - 0, by any core reset
    * - 0x11
      - ``JOBS_DONE``
@@ -588,10 +591,6 @@ either order can occur and both are correct.
 
    * - Requests
      - Outcome
-   * - A packet arrives while the node sends its own response (two requests on the ring)
-     - The packet waits in a one-packet buffer and then leaves, or is answered, after the response.
-       No packet is dropped. Requests for this node are answered in arrival order. A second waiting
-       packet breaks the one-outstanding rule, and its outcome is undefined.
    * - Response to a ``RST`` = 1 write and the rise of the ``RST`` pin
      - Free. The response can come before the pin has risen. The master reads ``PLL_STATUS`` until
        ``RST_PIN`` is 1 before it writes ``DIV`` or ``EN``.
@@ -623,8 +622,9 @@ either order can occur and both are correct.
    * - A read of ``JOBS_STARTED`` or ``JOBS_DONE`` in the core cycle in which the counter changes
      - Either value (free).
    * - The scale packet of job n+2 while job n drains
-     - The header of job n+2 is accepted. Its first scale beat waits, with ``op_tready`` low, until
-       both lanes have passed the last partial of job n through the scale-product stage. Job n's
+     - The header of job n+2 is accepted. Its first scale beat waits in the input register, and
+       ``op_tready`` falls once that is full, until both lanes have passed the last partial of job n
+       through the scale-product stage. Job n's
        values use job n's scales.
    * - A header beat in mid-job
      - ``FRAME_ERROR`` is set and the beat is used as the expected scale, error or activation beat,
