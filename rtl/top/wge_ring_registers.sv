@@ -234,7 +234,7 @@ module wge_ring_registers (
       stop_q <= 1'b0;
     end else if (begin_stop) begin
       stop_q <= 1'b1;
-    end else if (stop_done) begin
+    end else if (stop_done || (pll_write && !request_data[0])) begin
       stop_q <= 1'b0;
     end
   end
