@@ -63,6 +63,7 @@ module wge_ring_registers (
   logic rst_q;
   logic stop_q;
   logic stop_done;
+  logic end_stop;
   logic engine_reset_q;
   logic pll_refused_q;
 
@@ -227,14 +228,16 @@ module wge_ring_registers (
   end
 
   // register stop: the gate closes before the RST pin rises
-  assign stop_done = stop_q && !clock_on_ring && stop_count == 4'(STOP_CYCLES - 1);
+  // A write of RST = 0 before the pin has risen ends the stop, even in the cycle in which it would complete.
+  assign end_stop = pll_write && !request_data[0];
+  assign stop_done = stop_q && !clock_on_ring && stop_count == 4'(STOP_CYCLES - 1) && !end_stop;
 
   always_ff @(posedge clk) begin
     if (!pll_rst_n) begin
       stop_q <= 1'b0;
     end else if (begin_stop) begin
       stop_q <= 1'b1;
-    end else if (stop_done || (pll_write && !request_data[0])) begin
+    end else if (stop_done || end_stop) begin
       stop_q <= 1'b0;
     end
   end
