@@ -277,6 +277,15 @@ module wge_tb;
     return ring_edge_times[index % 64];
   endfunction
 
+  // for a ring task started from a core clock edge
+  task automatic ring_align();
+    real since_edge;
+    #0.01;
+    since_edge = $realtime - ring_edge_time(ring_edge);
+    if (since_edge < 2.0)
+      #(2.0 - since_edge);
+  endtask
+
   function automatic logic [15:0] request_header(logic write, logic [7:0] address);
     return {1'b0, write, 6'd0, address};
   endfunction
@@ -520,6 +529,8 @@ module wge_tb;
   int grad_jump;
   int ready_percent;
   logic sink_hold;
+  logic hold_last_beat;
+  longint held_beat_cycle;
 
   logic op_fire;
   logic grad_fire;
@@ -614,7 +625,12 @@ module wge_tb;
       op_tlast = beat[258] ^ (op_position == corrupt_position);
     end
 
-    // sink
+    // sink, which can hold from the first cycle of a job's last beat
+    if (hold_last_beat && grad_tvalid && grad_tlast) begin
+      sink_hold = 1'b1;
+      hold_last_beat = 1'b0;
+      held_beat_cycle = core_cycle;
+    end
     grad_tready = !sink_hold && random_below(100) < ready_percent;
 
     // outcome of the next edge
@@ -1426,6 +1442,160 @@ module wge_tb;
     finish_stream();
     counters_check();
     expect_read(REG_SCRATCH, scratch);
+
+    // ring_rst_n cuts a register stop before its RST pin has risen, at several ring cycles after the
+    // first flit of the stop write, whose response may be lost
+    load_case("short_jobs");
+    stream_segments(3, 3);
+    for (int offset = 3; offset <= 11; offset += 4) begin
+      logic [31:0] stop_word;
+      logic [31:0] pll_status;
+      bit stopped;
+      if (grad_position >= grad_limit)
+        fail($sformatf("traffic ended before the register stop cut at ring cycle %0d", offset));
+      stop_word = pll_word(17, 1'b1, 1'b1);
+      received.delete();
+      for (int tick = 0; tick < offset; tick++) begin
+        if (tick == 0) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = request_header(1'b1, REG_PLL_CTRL);
+          request_first_edge = ring_edge + 1;
+        end else if (tick == 1) begin
+          ring_in_data = stop_word[15:0];
+        end else if (tick == 2) begin
+          ring_in_data = stop_word[31:16];
+          request_last_edge = ring_edge + 1;
+        end else if (tick == 3) begin
+          ring_in_valid = 1'b0;
+          ring_in_data = 16'h0;
+        end
+        ring_tick();
+      end
+      ring_reset_pulse(4);
+      if (received.size() != 0) begin
+        packet = received.pop_front();
+        take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
+        if (status != STATUS_DONE)
+          fail($sformatf("register stop answered with status %0d before ring_rst_n", status));
+      end
+
+      stopped = 1'b0;
+      for (int poll = 0; poll < 100 && !stopped; poll++) begin
+        read_register(REG_PLL_STATUS, pll_status);
+        if (pll_status[2] && pll_status[1])
+          fail("PLL RST pin high while CLOCK_ON");
+        stopped = pll_status[2];
+      end
+      if (!stopped) begin
+        fail($sformatf("register stop cut by ring_rst_n at ring cycle %0d: PLL_STATUS %h after 100 reads, RST_PIN never 1",
+                       offset, pll_status));
+      end else begin
+        quiet_until = $realtime;
+        clock_edges = int'(core_cycle);
+        expect_read(REG_PLL_STATUS, 32'h4, 32'h7);
+        expect_read(REG_PLL_CTRL, stop_word);
+        if (int'(core_cycle) != clock_edges)
+          fail($sformatf("clk_out ran on after the register stop cut at ring cycle %0d", offset));
+      end
+      pll_start(17);
+    end
+    finish_stream();
+    counters_check();
+
+    // a RST = 0 write ends a register stop that ring_rst_n has cut before the RST pin rose
+    load_case("short_jobs");
+    stream_segments(4, 4);
+    for (int offset = 3; offset <= 7; offset += 4) begin
+      logic [31:0] stop_word;
+      logic [31:0] release_word;
+      logic [31:0] pll_status;
+      real period;
+      longint write_edge;
+      real write_time;
+      real answer_time;
+      bit pin_rose;
+      bit running;
+      if (grad_position >= grad_limit)
+        fail($sformatf("traffic ended before the register stop release at ring cycle %0d", offset));
+      stop_word = pll_word(17, 1'b1, 1'b1);
+      release_word = pll_word(17, 1'b1, 1'b0);
+      received.delete();
+      for (int tick = 0; tick < offset; tick++) begin
+        if (tick == 0) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = request_header(1'b1, REG_PLL_CTRL);
+          request_first_edge = ring_edge + 1;
+        end else if (tick == 1) begin
+          ring_in_data = stop_word[15:0];
+        end else if (tick == 2) begin
+          ring_in_data = stop_word[31:16];
+          request_last_edge = ring_edge + 1;
+        end else if (tick == 3) begin
+          ring_in_valid = 1'b0;
+          ring_in_data = 16'h0;
+        end
+        ring_tick();
+      end
+      ring_reset_pulse(4);
+      if (received.size() != 0) begin
+        packet = received.pop_front();
+        take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
+        if (status != STATUS_DONE)
+          fail($sformatf("register stop answered with status %0d before ring_rst_n", status));
+      end
+
+      // the stop ends with the write, and the gate then waits 64 PLL cycles
+      period = ref_period / divider;
+      first_clock_rise = -1.0;
+      expect_write(REG_PLL_CTRL, release_word);
+      write_edge = request_last_edge;
+      write_time = ring_edge_time(write_edge);
+      answer_time = ring_edge_time(response_edge);
+
+      // the pin stays low and the PLL stays locked
+      pin_rose = 1'b0;
+      while (ring_edge < write_edge + 40 && !pin_rose) begin
+        read_register(REG_PLL_STATUS, pll_status);
+        if (pll_status[2] || !pll_status[0]) begin
+          fail($sformatf("RST = 0 write during the register stop cut at ring cycle %0d: PLL_STATUS %h %0d ring cycles after it",
+                         offset, pll_status, ring_edge - write_edge));
+          pin_rose = 1'b1;
+        end
+      end
+      expect_read(REG_PLL_CTRL, release_word);
+
+      // A stop that went on leaves the PLL in reset, so it is started again for the rest of the run.
+      if (pin_rose) begin
+        pll_start(17);
+        continue;
+      end
+
+      // core clock back
+      running = 1'b0;
+      for (int poll = 0; poll < 10 && !running; poll++) begin
+        read_register(REG_PLL_STATUS, pll_status);
+        running = pll_status[2:0] == 3'b011;
+      end
+      if (!running)
+        fail($sformatf("core clock not back after the register stop release at ring cycle %0d: PLL_STATUS %h",
+                       offset, pll_status));
+      if (first_clock_rise < 0.0)
+        fail($sformatf("clk_out did not restart after the register stop release at ring cycle %0d", offset));
+      else if (first_clock_rise < write_time + 64.0 * period)
+        fail($sformatf("first clk_out rise %0.2f PLL cycles from the last flit of the RST = 0 write at ring cycle %0d, expected 64 or more",
+                       (first_clock_rise - write_time) / period, offset));
+      else if (first_clock_rise > answer_time + (QUALIFY_EDGES + 1) * period)
+        fail($sformatf("clk_out restarted %0.2f PLL cycles after the response to the RST = 0 write at ring cycle %0d",
+                       (first_clock_rise - answer_time) / period, offset));
+      clock_edges = int'(core_cycle);
+      repeat (10) ring_tick();
+      if (int'(core_cycle) - clock_edges < 80)
+        fail($sformatf("clk_out gave %0d edges in 10 ring cycles after the register stop release at ring cycle %0d",
+                       int'(core_cycle) - clock_edges, offset));
+      wait_core_ready();
+    end
+    finish_stream();
+    counters_check();
   endtask
 
   task automatic run_reset_engine();
@@ -1497,6 +1667,38 @@ module wge_tb;
     finish_stream(20000);
     counters_check();
     expect_read(REG_SCRATCH, 32'h0);
+
+    // an engine reset set and cleared while a job's last next-scale beat is held
+    load_case("k64");
+    load_case("k64");
+    stream_segments(3, 3);
+    hold_last_beat = 1'b1;
+    for (int cycle = 0; cycle < 20000 && hold_last_beat; cycle++)
+      @(posedge clk_out);
+    if (hold_last_beat)
+      fail("last next-scale beat never offered");
+    while (core_cycle < held_beat_cycle + 5)
+      @(posedge clk_out);
+    ring_align();
+    expect_write(REG_ENGINE_CTRL, 32'h1);
+    repeat (50) @(posedge clk_out);
+    engine_reset_held = 1'b1;
+    repeat (10) ring_tick();
+    engine_reset_held = 1'b0;
+    expect_write(REG_ENGINE_CTRL, 32'h0);
+
+    // the beat is taken after the reset and belongs to no job of the counters
+    repeat (100) @(posedge clk_out);
+    sink_hold = 1'b0;
+    wait_ticks_until_beats(segment_grad_end[3], 20);
+    headers_accepted = 0;
+    jobs_completed = 0;
+
+    // one more job, then an idle engine
+    stream_segments(4, 4);
+    finish_stream();
+    repeat (600) @(posedge clk_out);
+    counters_check();
   endtask
 
   task automatic run_reset_all();
@@ -1624,6 +1826,8 @@ module wge_tb;
     grad_jump = -1;
     ready_percent = 100;
     sink_hold = 1'b0;
+    hold_last_beat = 1'b0;
+    held_beat_cycle = 0;
     op_fire = 1'b0;
     grad_fire = 1'b0;
     grad_sample = '0;

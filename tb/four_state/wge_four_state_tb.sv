@@ -67,11 +67,18 @@ module wge_four_state_tb;
   );
 
   // clocks, ring_clk with its own phase
+  // ring_clk stops low while ring_clock_on is 0 and rises half a period after it returns to 1.
+  logic ring_clock_on = 1'b1;
+
   always #(REF_PERIOD / 2.0) ref_clk = ~ref_clk;
 
   initial begin
     #3.3;
-    forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      wait (ring_clock_on);
+      #(RING_PERIOD / 2.0) ring_clk = 1'b1;
+      #(RING_PERIOD / 2.0) ring_clk = 1'b0;
+    end
   end
 
   int clock_out_edges = 0;
@@ -89,6 +96,7 @@ module wge_four_state_tb;
   real first_unknown [STAGES][SIGNALS];
   real last_unknown [STAGES][SIGNALS];
   int stage = -1;
+  bit stages_done = 1'b0;
   real stage_start [STAGES];
   int failures = 0;
 
@@ -97,7 +105,7 @@ module wge_four_state_tb;
       stage_start[stage] = $realtime;
 
   task automatic check_signal(input int index, input logic [15:0] value);
-    if (stage >= 0 && $isunknown(value)) begin
+    if (stage >= 0 && !stages_done && $isunknown(value)) begin
       if (unknown_count[stage][index] == 0)
         first_unknown[stage][index] = $realtime;
       last_unknown[stage][index] = $realtime;
@@ -122,6 +130,56 @@ module wge_four_state_tb;
   always @(stage or op_tready or grad_tvalid or grad_tlast or grad_tuser or ring_out_valid or clk_out or scan_out or
            dut.u_pll.RST or dut.u_pll.EN or dut.u_pll.DIV or ring_clk)
     check_controls();
+
+  // PLL control flops as a power-on or a scan load can leave them
+  localparam logic [11:0] LOADED_DIV = 12'h5a3;
+  localparam int CLEAR_RING_EDGES = 8;
+
+  task automatic load_pll_controls();
+    dut.u_ring_node.u_ring_registers.rst_q = 1'b0;
+    dut.u_ring_node.u_ring_registers.en_q = 1'b1;
+    dut.u_ring_node.u_ring_registers.div_q = LOADED_DIV;
+  endtask
+
+  // The RST pin must be high from the call until EN and DIV are 0, so that they never move under a
+  // low RST. Each change is judged 1 ps later, after the zero-delay logic has settled.
+  task automatic expect_pll_held(input string name);
+    real start;
+    int ring_edges;
+    bit cleared;
+    start = $realtime;
+    ring_edges = 0;
+    cleared = 1'b0;
+    while (!cleared && ring_edges < CLEAR_RING_EDGES) begin
+      #0.001;
+      if (dut.u_pll.EN === 1'b0 && dut.u_pll.DIV === 12'd0) begin
+        cleared = 1'b1;
+      end else if (dut.u_pll.RST !== 1'b1) begin
+        $display("FAIL: %s: PLL pins RST %b EN %b DIV %h at %0.3f ns, %0.3f ns after the start, before EN and DIV were cleared",
+                 name, dut.u_pll.RST, dut.u_pll.EN, dut.u_pll.DIV, $realtime, $realtime - start);
+        failures++;
+        return;
+      end else begin
+        @(dut.u_pll.RST or dut.u_pll.EN or dut.u_pll.DIV or posedge ring_clk);
+        if (ring_clk)
+          ring_edges++;
+      end
+    end
+    if (!cleared) begin
+      $display("FAIL: %s: EN %b and DIV %h not cleared within %0d ring_clk edges", name, dut.u_pll.EN, dut.u_pll.DIV,
+               CLEAR_RING_EDGES);
+      failures++;
+    end else begin
+      $display("%s: RST held high until EN and DIV were cleared at %0.3f ns", name, $realtime);
+    end
+  endtask
+
+  // power-on state of the PLL controls, judged from the assertion of rst_n
+  initial begin
+    load_pll_controls();
+    @(negedge rst_n);
+    expect_pll_held("power-up");
+  end
 
   // ring master: flits change 2 ns after a ring_clk edge, responses are taken mid-cycle
   logic [15:0] response [3];
@@ -263,6 +321,28 @@ module wge_four_state_tb;
       failures++;
     end
     repeat (RUN_RING_CYCLES) ring_tick();
+    stages_done = 1'b1;
+
+    // test mode left under both resets, after a scan load of the PLL controls and no test_clk pulse
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (RESET_RING_CYCLES) ring_tick();
+    test_mode = 1'b1;
+    ring_clock_on = 1'b0;
+    #(2.0 * RING_PERIOD);
+    load_pll_controls();
+    #(RING_PERIOD);
+    if (dut.u_pll.RST !== 1'b1 || dut.u_pll.EN !== 1'b0) begin
+      $display("FAIL: test clamp: PLL pins RST %b EN %b in test mode", dut.u_pll.RST, dut.u_pll.EN);
+      failures++;
+    end
+
+    // ring_clk rises 3 ns after test_mode falls
+    ring_clock_on = 1'b1;
+    #(RING_PERIOD / 2.0 - 3.0);
+    test_mode = 1'b0;
+    expect_pll_held("test-mode exit");
+    repeat (RESET_RING_CYCLES) ring_tick();
 
     report();
   end
