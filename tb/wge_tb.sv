@@ -1349,6 +1349,38 @@ module wge_tb;
     counters_check();
   endtask
 
+  // a register stop write whose wait for the RST pin a 4-cycle ring_rst_n cuts, offset ring cycles
+  // after its first flit; its response may be lost
+  task automatic cut_register_stop(input int offset, input logic [31:0] stop_word);
+    logic [31:0] value;
+    logic [1:0] status;
+    packet_t packet;
+    received.delete();
+    for (int tick = 0; tick < offset; tick++) begin
+      if (tick == 0) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = request_header(1'b1, REG_PLL_CTRL);
+        request_first_edge = ring_edge + 1;
+      end else if (tick == 1) begin
+        ring_in_data = stop_word[15:0];
+      end else if (tick == 2) begin
+        ring_in_data = stop_word[31:16];
+        request_last_edge = ring_edge + 1;
+      end else if (tick == 3) begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'h0;
+      end
+      ring_tick();
+    end
+    ring_reset_pulse(4);
+    if (received.size() != 0) begin
+      packet = received.pop_front();
+      take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
+      if (status != STATUS_DONE)
+        fail($sformatf("register stop answered with status %0d before ring_rst_n", status));
+    end
+  endtask
+
   task automatic run_reset_ring();
     logic [31:0] scratch;
     logic [31:0] value;
@@ -1454,30 +1486,7 @@ module wge_tb;
       if (grad_position >= grad_limit)
         fail($sformatf("traffic ended before the register stop cut at ring cycle %0d", offset));
       stop_word = pll_word(17, 1'b1, 1'b1);
-      received.delete();
-      for (int tick = 0; tick < offset; tick++) begin
-        if (tick == 0) begin
-          ring_in_valid = 1'b1;
-          ring_in_data = request_header(1'b1, REG_PLL_CTRL);
-          request_first_edge = ring_edge + 1;
-        end else if (tick == 1) begin
-          ring_in_data = stop_word[15:0];
-        end else if (tick == 2) begin
-          ring_in_data = stop_word[31:16];
-          request_last_edge = ring_edge + 1;
-        end else if (tick == 3) begin
-          ring_in_valid = 1'b0;
-          ring_in_data = 16'h0;
-        end
-        ring_tick();
-      end
-      ring_reset_pulse(4);
-      if (received.size() != 0) begin
-        packet = received.pop_front();
-        take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
-        if (status != STATUS_DONE)
-          fail($sformatf("register stop answered with status %0d before ring_rst_n", status));
-      end
+      cut_register_stop(offset, stop_word);
 
       stopped = 1'b0;
       for (int poll = 0; poll < 100 && !stopped; poll++) begin
@@ -1519,30 +1528,7 @@ module wge_tb;
         fail($sformatf("traffic ended before the register stop release at ring cycle %0d", offset));
       stop_word = pll_word(17, 1'b1, 1'b1);
       release_word = pll_word(17, 1'b1, 1'b0);
-      received.delete();
-      for (int tick = 0; tick < offset; tick++) begin
-        if (tick == 0) begin
-          ring_in_valid = 1'b1;
-          ring_in_data = request_header(1'b1, REG_PLL_CTRL);
-          request_first_edge = ring_edge + 1;
-        end else if (tick == 1) begin
-          ring_in_data = stop_word[15:0];
-        end else if (tick == 2) begin
-          ring_in_data = stop_word[31:16];
-          request_last_edge = ring_edge + 1;
-        end else if (tick == 3) begin
-          ring_in_valid = 1'b0;
-          ring_in_data = 16'h0;
-        end
-        ring_tick();
-      end
-      ring_reset_pulse(4);
-      if (received.size() != 0) begin
-        packet = received.pop_front();
-        take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
-        if (status != STATUS_DONE)
-          fail($sformatf("register stop answered with status %0d before ring_rst_n", status));
-      end
+      cut_register_stop(offset, stop_word);
 
       // the stop ends with the write, and the gate then waits 64 PLL cycles
       period = ref_period / divider;
