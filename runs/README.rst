@@ -764,3 +764,36 @@ and DRC counts are not available before routing ("-").
      - 38,075
      - 5,933
      - `thirteenth pass <top_thirteenth_pass.rst>`_
+   * - f10
+     - wge_tile
+     - from a fresh clone of 6f03073 on a machine with no earlier build, moved to 360f098 after the partitions (same inputs), the same layout as f9's, sign-off (PASS; with --release, PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `ring node mends <ring_node_mends.rst>`_
+   * - f10
+     - wge_dequant
+     - from the same clone, the same layout as f9's, sign-off (PASS; with --release, PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `ring node mends <ring_node_mends.rst>`_
+   * - f10
+     - wge_top
+     - GDS from the same clone at 360f098 (the three RTL mends, f9's flow), sign-off (FAIL: the shift-mode hold and clock slew rows stale, functional hold -2.9 ps at SS on 2 endpoints; signal slew 336.7 ps on 4 pins, IR and a shift-mode item open), checks (flat setup passes, hold -2.9 ps at SS and -1.9 ps at FF in both modes; clock latency passes in func mode, test_clk 616.5 ps at most in shift mode)
+     - +31.7
+     - 0
+     - -2.9
+     - 0
+     - 0
+     - 36,943
+     - 5,848
+     - `ring node mends <ring_node_mends.rst>`_
