@@ -175,6 +175,19 @@ Sign-off of the top with the pending list of 360f098 (f9's rows)::
      - 38,075, 5,933 um2
      - 36,943, 5,848 um2
 
+With the pending list updated from f10 (360f098's shift-mode hold and
+clock slew rows out, a functional hold row in, the other rows with f10's
+figures), sign-off on the same database in a folder of its own (6
+threads, 44 minutes) read::
+
+    OPEN  electrical   11 of 13 items passed
+    OPEN  slack        39 of 42 items passed
+    OPEN  constrained  18 of 19 items passed
+    OPEN  ir           2 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    SIGNOFF OPEN wge_top (not signed off): 26 passed; open: ir, slack, electrical, constrained
+
 The functional hold misses are the ECO's margin lost to its own routing
 (15.0 ps on its reading before the routing, -2.9 ps after), on scan hops
 between the top's registers, whose SI pins sign-off times in functional

@@ -86,7 +86,10 @@ project's checks on f10's final databases.
 
 Release 1.2 is run f10, built at 360f098, with the hand-off of its databases and these notes. It is
 not a signed-off release: the top's sign-off fails, so `signoff run --release` was run on the two
-partitions only, and both pass. The pending list is updated from f10 (the stale shift-mode hold and clock slew rows out, a functional hold row in); sign-off with it on the same database has not been recorded yet. What stays open, each with its figure and cause (in
+partitions only, and both pass. With the pending list updated from f10 (the stale shift-mode hold and clock slew rows out, a functional
+hold row in), sign-off on the same database, in a folder of its own (6 threads, 44 minutes), read
+`SIGNOFF OPEN wge_top (not signed off): 26 passed; open: ir, slack, electrical, constrained`; DRC and
+LVS pass. What stays open, each with its figure and cause (in
 [signoff/pending](signoff/pending) and the record):
 
 - R14 in shift mode: test_clk reaches the registers at up to 616.5 ps at SS, 21.5 ps over the cap,
