@@ -24,7 +24,7 @@ Status
 The design is not signed off. Release 1.2 is run f10, built from a fresh clone at 360f098 (record
 [runs/ring_node_mends.rst](runs/ring_node_mends.rst)), and the hand-off is built from its databases.
 Both partitions are signed off; the top is not. Release 1.1 was run f9 (1b9cdf6), on the RTL before
-the three mends of RTL freeze below; its figures are in the record of the thirteenth pass.
+the three mends described under RTL freeze below; its figures are in the record of the thirteenth pass.
 
 Run f10 was one `make -k -j2 signoff` from a fresh clone, on a machine with no earlier build. It
 started at 6f03073, whose partition inputs are those of 360f098 (the mends touch only the top's RTL),
