@@ -39,6 +39,15 @@ if {$core_mux eq "" || $ring_mux eq "" || $lock_gate eq ""} {
   utl::error FLW 3 "the clock muxes or the lock gate were not found beside the PLL"
 }
 
+# The muxes are the first stage of every clock tree in both modes, and the
+# RTL instantiates them in RVT. Taken in SLVT, the core mux's output came
+# 13.3 ps earlier from the PLL output and 21.8 ps earlier from test_clk, with
+# the SLVT port buffer (run f10's tree-stage database, SS, placement
+# estimate).
+foreach mux [list $core_mux $ring_mux] {
+  $mux swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+}
+
 set x [expr {floor(($keepout_x - 1.0) / $::site_width) * $::site_width}]
 set y [expr {(floor($keepout_y / $::row_height) - 1) * $::row_height}]
 foreach inst [list $core_mux $lock_gate $ring_mux] {

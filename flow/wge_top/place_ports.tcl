@@ -10,7 +10,9 @@ source flow/lib/port_buffers.tcl
 # output's does in func mode (review finding C1). The buffer goes to the pin
 # as a BUFx6f, which drives the wire instead: the same database with that
 # buffer there read 39.4 ps (BUFx4 52.0, BUFx12f 40.0, the port unbuffered
-# 49.4). Detailed placement legalizes it.
+# 49.4). It is taken in SLVT: on run f10's tree-stage database the leg
+# into the mux read 3.6 ps less than with the LVT buffer (BUFx12f 2.1 ps,
+# BUFx4f 1.2 ps less). Detailed placement legalizes it.
 set block [ord::get_db_block]
 set test_clk [$block findBTerm test_clk]
 if {$test_clk ne "NULL"} {
@@ -28,7 +30,7 @@ if {$test_clk ne "NULL"} {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2 - $height / 2, [$core yMin]), [$core yMax] - $height)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::report "test_clk: port buffer [$buffer getName] at the pin as BUFx6f"
+  utl::report "test_clk: port buffer [$buffer getName] at the pin as BUFx6f in SLVT"
 }
 
 # scan outputs

@@ -173,8 +173,9 @@ module wge_ring_registers (
           end
         end
 
+        // The stop ends either here or by rst_n, whose synchronizer clears stop_q but not this state.
         PLL_STOP: begin
-          if (stop_done) begin
+          if (stop_done || !stop_q) begin
             state <= IDLE;
             response_valid <= 1'b1;
             response_status <= held_status;
