@@ -603,7 +603,8 @@ either order can occur and both are correct.
      - Accepted. ``DIV`` and ``EN`` change, and the pin falls one ring cycle later. Bring-up therefore writes ``DIV`` and
        ``EN`` with ``RST`` = 1 first and releases ``RST`` with a separate write.
    * - ``rst_n`` during a register stop
-     - ``rst_n`` wins. The qualifier is cleared at once and ``PLL_CTRL`` returns to its reset value.
+     - ``rst_n`` wins. The qualifier is cleared at once, ``PLL_CTRL`` returns to its reset value and
+       the stop write is answered with its status.
    * - ``ring_rst_n`` during a register stop
      - The stop completes, because ``PLL_CTRL`` and the pin sequencing are reset by ``rst_n`` only.
    * - A core-register access during a core reset (``rst_n`` or the engine reset bit) or while the

@@ -1312,7 +1312,64 @@ module wge_tb;
       fail($sformatf("no response to an access with rst_n at its cycle %0d", offset));
   endtask
 
+  // a register stop write with rst_n asserted for 4 ring cycles, offset ring cycles after its first
+  // flit is driven, and its response awaited for up to 1000 ring cycles
+  task automatic register_stop_across_rst_n(input int offset, output bit answered_early);
+    packet_t packet;
+    logic [31:0] stop_word;
+    logic [31:0] value;
+    logic [1:0] status;
+    longint reset_edge;
+    bit answered;
+    stop_word = pll_word(17, 1'b1, 1'b1);
+    received.delete();
+    answered = 1'b0;
+    answered_early = 1'b0;
+    reset_edge = 0;
+    for (int tick = 0; tick < 1000; tick++) begin
+      if (tick == 0) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = request_header(1'b1, REG_PLL_CTRL);
+        request_first_edge = ring_edge + 1;
+      end else if (tick == 1) begin
+        ring_in_data = stop_word[15:0];
+      end else if (tick == 2) begin
+        ring_in_data = stop_word[31:16];
+        request_last_edge = ring_edge + 1;
+      end else if (tick == 3) begin
+        ring_in_valid = 1'b0;
+        ring_in_data = 16'h0;
+      end
+      if (tick == offset) begin
+        reset_edge = ring_edge;
+        core_reset_assert();
+      end
+      if (tick == offset + 4)
+        core_reset_release();
+
+      if (!answered && received.size() != 0) begin
+        packet = received.pop_front();
+        take_response(packet, 1'b1, REG_PLL_CTRL, 1'b0, status, value);
+        answered = 1'b1;
+        answered_early = tick <= offset || packet.edge_index <= reset_edge + 1;
+        if (status !== STATUS_DONE)
+          fail($sformatf("register stop with rst_n at ring cycle %0d answered with status %0d", offset, status));
+      end
+      if (answered && tick >= offset + 4)
+        break;
+      ring_tick();
+    end
+    if (!answered)
+      fail($sformatf("register stop with rst_n at ring cycle %0d not answered within 1000 ring cycles", offset));
+
+    // nothing more from the node
+    repeat (4) ring_tick();
+    if (received.size() != 0)
+      fail($sformatf("extra packet after the register stop with rst_n at ring cycle %0d", offset));
+  endtask
+
   task automatic run_reset_core();
+    int unanswered;
     load_case("smoke");
     load_case("tail_63");
     load_case("k64");
@@ -1347,6 +1404,47 @@ module wge_tb;
     expect_read(REG_PLL_CTRL, pll_word(0, 1'b0, 1'b1));
     pll_start(17);
     counters_check();
+
+    // rst_n during a register stop with jobs running, at several ring cycles after the stop write
+    unanswered = 0;
+    for (int offset = 3; offset <= 12; offset += 3) begin
+      logic [1:0] status;
+      logic [31:0] value;
+      packet_t packet;
+      bit timeout;
+      bit answered_early;
+      stream_segments(0, 1);
+      wait_ticks_until_beats(segment_grad_begin[0] + 40, 5000);
+      register_stop_across_rst_n(offset, answered_early);
+      if (!answered_early)
+        unanswered++;
+
+      // The node must answer again without ring_rst_n. It is pulsed only when it does not, so that
+      // the run can go on.
+      received.delete();
+      ring_send(request_header(1'b0, REG_ID), 32'h0, 1'b1);
+      ring_wait_packet(packet, timeout, 400);
+      if (timeout) begin
+        fail($sformatf("ID read unanswered after rst_n during a register stop at ring cycle %0d", offset));
+        ring_reset_pulse(4);
+      end else begin
+        take_response(packet, 1'b0, REG_ID, 1'b1, status, value);
+        if (status !== STATUS_DONE || value !== ENGINE_ID)
+          fail($sformatf("ID read after rst_n during a register stop at ring cycle %0d: status %0d data %h",
+                         offset, status, value));
+      end
+      expect_read(REG_PLL_CTRL, pll_word(0, 1'b0, 1'b1));
+      expect_read(REG_PLL_STATUS, 32'h4);
+
+      // bring-up over the ring and a whole job
+      pll_start(17);
+      counters_check();
+      stream_segments(2, 2);
+      finish_stream();
+      counters_check();
+    end
+    if (unanswered == 0)
+      fail("rst_n never met a register stop before its response");
   endtask
 
   // a register stop write whose wait for the RST pin a 4-cycle ring_rst_n cuts, offset ring cycles
