@@ -14,7 +14,7 @@ restart = @sh scripts/keep_stage.sh $(call results,$(1)) $(2) $(3)
 
 synth_inputs = $(shell $(call orfs,$(1)) print-VERILOG_FILES print-SDC_FILE print-ADDITIONAL_LEFS print-ADDITIONAL_LIBS \
 	print-SYNTH_CANONICALIZE_TCL 2>/dev/null | sed -n 's/^[A-Z_]*: //p') flow/common.mk flow/$(1)/config.mk
-floorplan_inputs = flow/common.mk flow/$(1)/config.mk $(filter-out $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/route_*.tcl flow/$(1)/finish_*.tcl flow/$(1)/eco*.tcl),$(wildcard flow/$(1)/*.tcl)) \
+floorplan_inputs = flow/common.mk flow/$(1)/config.mk $(filter-out $(wildcard flow/$(1)/cts_*.tcl flow/$(1)/route_*.tcl flow/$(1)/finish_*.tcl flow/$(1)/eco*.tcl flow/$(1)/hold*.tcl),$(wildcard flow/$(1)/*.tcl)) \
 	flow/lib/session.tcl flow/lib/procs.tcl flow/lib/outline.tcl flow/lib/pdn_partition.tcl scripts/scan_swap.tcl
 place_inputs = scripts/scan_stitch.tcl flow/lib/port_buffers.tcl flow/lib/place_repair.tcl flow/lib/report_timing.tcl
 cts_inputs = flow/backend.mk $(wildcard flow/lib/cts_*.tcl flow/$(1)/cts_*.tcl constraints/$(1).*.sdc) \
@@ -71,7 +71,7 @@ gds-%: route-%
 # again (flow/wge_top/eco_balance.tcl), then hold repaired in both modes
 # (shift mode in a session of its own, flow/wge_top/eco_shift.tcl; eco.tcl
 # starts both) with the parasitics extracted from the routing, and every
-# signal net routed again. Its result replaces the route stage's database for the finish.
+# signal net routed again.
 eco_inputs = $(wildcard flow/wge_top/eco*.tcl) flow/wge_top/cts_hold_legalize.tcl flow/lib/open_gate.tcl
 eco_results = $(call results,wge_top)
 eco-wge_top: route-wge_top
@@ -81,8 +81,21 @@ eco-wge_top: route-wge_top
 		$(call orfs,wge_top) run RUN_SCRIPT=flow/wge_top/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock CORNER=TC && \
 		$(call orfs,wge_top) run RUN_SCRIPT=flow/wge_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO=1; }
 	@test -f $(eco_results)/5_4_eco.odb
-	@cmp -s $(eco_results)/5_4_eco.odb $(eco_results)/5_route.odb || cp $(eco_results)/5_4_eco.odb $(eco_results)/5_route.odb
-gds-wge_top: eco-wge_top
+
+# Hold after the ECO (flow/wge_top/hold*.tcl): the ECO's routing extracted,
+# and signal slew and hold repaired on it in both modes by threshold-voltage
+# swaps alone, which leave the placement and the routing as they are. Its
+# result replaces the route stage's database for the finish.
+hold_inputs = $(wildcard flow/wge_top/hold*.tcl) flow/lib/open_gate.tcl
+hold-wge_top: eco-wge_top
+	$(call restart,wge_top,hold,$(hold_inputs))
+	@test -f $(eco_results)/5_5_hold.odb || { \
+		$(call orfs,wge_top) run RUN_SCRIPT=flow/wge_top/hold_extract.tcl RUN_LOG_NAME_STEM=5_5_hold_extract && \
+		$(call orfs,wge_top) run RUN_SCRIPT=flow/wge_top/hold.tcl RUN_LOG_NAME_STEM=5_5_hold ECO=1 && \
+		$(call orfs,wge_top) run RUN_SCRIPT=flow/wge_top/hold_shift.tcl RUN_LOG_NAME_STEM=5_5_hold_shift ECO=1; }
+	@test -f $(eco_results)/5_5_hold.odb
+	@cmp -s $(eco_results)/5_5_hold.odb $(eco_results)/5_route.odb || cp $(eco_results)/5_5_hold.odb $(eco_results)/5_route.odb
+gds-wge_top: hold-wge_top
 
 # Partition abstracts come from the routed database, with its extracted
 # parasitics. Each corner's timing model is written in a session of its own.

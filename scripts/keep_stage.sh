@@ -23,6 +23,13 @@ elif [ "$stage" = eco ]; then
   # results are the files 5_4_*.
   previous="$results/5.inputs"
   outputs=$(ls "$results" | grep "^5_4_" | sort)
+elif [ "$stage" = hold ]; then
+  # The top's hold repair after the ECO, files 5_5_*.
+  previous="$results/eco.inputs"
+  outputs=$(ls "$results" | grep "^5_5_" | sort)
+elif [ "$stage" = 6 ] && [ -f "$results/hold.inputs" ]; then
+  previous="$results/hold.inputs"
+  outputs=$(ls "$results" | grep "^6_" | sort)
 elif [ "$stage" = 6 ] && [ -f "$results/eco.inputs" ]; then
   previous="$results/eco.inputs"
   outputs=$(ls "$results" | grep "^6_" | sort)
