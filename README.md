@@ -211,7 +211,7 @@ every level and holds the placed tile and the flow's settings to the floorplan a
 |---|---|
 | `make gds-wge_tile`, `make gds-wge_dequant` | a partition through clock tree, routing and GDS, in `build/LEVEL` |
 | `make abstract-wge_tile`, `make abstract-wge_dequant` | a partition's LEF and Liberty (SS, FF) from its routed database |
-| `make gds-wge_top` | the partitions and their abstracts, then the top to GDS, with an ECO on its routed database (`eco-wge_top`: clock drivers against clock slew, the clock leaves' delay chains set again, hold in both modes from the extraction, every net routed again) |
+| `make gds-wge_top` | the partitions and their abstracts, then the top to GDS, with an ECO on its routed database (`eco-wge_top`: clock drivers against clock slew, the clock leaves' delay chains set again, hold in both modes from the extraction, every net routed again) and a repair of that routing (`hold-wge_top`: signal slew and hold in both modes from its extraction, by threshold-voltage swaps that leave placement and routing as they are) |
 | `make signoff` | every level to GDS, `signoff run` on each level, then the project's checks |
 | `make checks` | the project's checks: scan shift and four-state simulations, flat timing, scan input isolation, clock latency, PLL halo, area and SLVT, VDDA drop, the top's drop with each partition's current spread along its pins |
 | `make check-scan-isolation` | the proof behind the functional mode's false paths from the scan ports' retiming flops: on the final netlists of all levels, each scan input reaches only SI pins through its one falling-edge retiming flop, every SE follows `scan_en` through buffers alone, and every scan master stores D with SE low (passed on f1's netlists before the retiming stage, and on placed netlists with the retiming stage; `check-scan-isolation-planted` fails it on three planted faults) |
