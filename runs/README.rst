@@ -797,3 +797,36 @@ and DRC counts are not available before routing ("-").
      - 36,943
      - 5,848
      - `ring node mends <ring_node_mends.rst>`_
+   * - f11
+     - wge_tile
+     - from a fresh clone with f10's partition build folders copied (same inputs), every stage kept, sign-off (PASS)
+     - +99.9
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,893
+     - 3,531
+     - `register stop and rst_n <register_stop_rst_n.rst>`_
+   * - f11
+     - wge_dequant
+     - the same clone, every stage kept, sign-off (PASS)
+     - +67.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 33,980
+     - 4,885
+     - `register stop and rst_n <register_stop_rst_n.rst>`_
+   * - f11
+     - wge_top
+     - GDS from the same clone, built from synthesis at 89f483f (ring node mend, SLVT clock muxes and test_clk port buffer), hold stage after the ECO at f698b54, sign-off at e251544 (OPEN: ir, constrained), checks (flat timing passes in both modes; clock latency passes in func mode, test_clk 599.7 ps at most in shift mode)
+     - +12.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 36,293
+     - 5,799
+     - `register stop and rst_n <register_stop_rst_n.rst>`_

@@ -32,17 +32,17 @@ wge_tile,wire_length_um,111944
 wge_top,bench_cycles,16797
 wge_top,bench_macs_per_cycle,96
 wge_top,bench_tile_columns,6
-wge_top,cell_area_um2,5847.98
+wge_top,cell_area_um2,5798.71
 wge_top,core_area_um2,75506.7
 wge_top,die_area_um2,75506.7
-wge_top,excepted_endpoints,468
+wge_top,excepted_endpoints,472
 wge_top,exceptions,25
-wge_top,hold_slack_ns,-0.002864
+wge_top,hold_slack_ns,0.006965
 wge_top,macs_per_cycle_per_column,16
 wge_top,max_delays_ns,1.176
 wge_top,period_ns,20
-wge_top,power_mw,128.109
-wge_top,setup_slack_ns,0.031689
-wge_top,synth_cells,23447
-wge_top,timed_endpoints,18932
-wge_top,wire_length_um,283806
+wge_top,power_mw,127.789
+wge_top,setup_slack_ns,0.012334
+wge_top,synth_cells,23452
+wge_top,timed_endpoints,18931
+wge_top,wire_length_um,281783
