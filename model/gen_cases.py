@@ -239,6 +239,23 @@ def carry_significands(rng, first_width=24):
     raise SystemExit("no rounding carry found")
 
 
+def far_sum(scale, first, second):
+    """Exponent distance of two positive terms, how far their exact sum lies
+    above the midpoint under it in units of the sum's last place, and the last
+    bit of the FP32 value under the sum, which is 0 where a tie rounds down."""
+    terms = [model.fmul(model.int_to_fp32(p), scale) for p in (first, second)]
+    if min(terms) == 0 or max(terms) >> 31:
+        raise SystemExit("far_sum: terms must be positive")
+    exponents = [(t >> 23) & 0xFF for t in terms]
+    result = model.fadd(terms[0], terms[1])
+    if (result >> 23) & 0xFF != max(exponents):
+        raise SystemExit("far_sum: the sum carries into a new exponent")
+    unit = Fraction(2) ** (max(exponents) - 150)
+    places = (exact(terms[0]) + exact(terms[1])) / unit
+    under = places.numerator // places.denominator
+    return abs(exponents[0] - exponents[1]), places - under - Fraction(1, 2), under & 1
+
+
 def rounding_job(rng, columns):
     """Lane 1 multiplies and adds that round or normalize at their edges.
 
@@ -287,6 +304,24 @@ def rounding_job(rng, columns):
                                         (21, 6, 11205, 0x398E061A)):
         scale_out[row] = scale
         place(row, column, 0, partial)
+
+    # row 22 adds a term 16 places below the other, whose 16 bits shifted out by the last
+    # alignment step are all zero, to a tie that rounds down to even
+    scale_out[22] = 0x39FF8000
+    place(22, 7, 0, 32834)
+    place(22, 7, 1, 1)
+    distance, excess, under_bit = far_sum(scale_out[22], 32834, 1)
+    if not 16 <= distance <= 31 or excess != 0 or under_bit != 0:
+        raise SystemExit("rounding_job: row 22 is not a far-shifted tie that rounds down")
+
+    # row 23 adds a term 19 places below the other, whose 16 bits shifted out by the last
+    # alignment step are zero but for the lowest, to just above a tie by that lowest bit
+    scale_out[23] = 0x39FC0001
+    place(23, 8, 0, 1)
+    place(23, 8, 1, 266307)
+    distance, excess, under_bit = far_sum(scale_out[23], 1, 266307)
+    if not 19 <= distance <= 31 or excess != Fraction(1, 1 << 19) or under_bit != 0:
+        raise SystemExit("rounding_job: row 23 is not just above a far-shifted tie")
 
     job.scales = scale_out + scale_in
     return job
