@@ -26,7 +26,8 @@ The design is not signed off. Release 1.3 is run f11 (record
 databases. Both partitions are signed off. The top's sign-off is open only on its two tool items,
 and its shift-mode clock insertion misses the target by 4.7 ps. Release 1.2 was run f10 (360f098), on the RTL before the
 register-stop mend and without the hold stage after the ECO; its figures are in the record of the
-ring node mends.
+ring node mends. The commits after f11 change test cases and documents only, so its figures stand
+for the RTL and layout at the head of main.
 
 Run f11 was made in a fresh clone on this machine, with the partitions' build folders copied from
 f10's (their inputs and databases are unchanged since f10). The top was built from synthesis at
@@ -122,6 +123,11 @@ Weaknesses that the runs, the checks and the review found, not yet fixed:
   resolved file; on f7's, f9's, f10's and f11's builds 59 of 59 pass).
 - Three mutants survive the main testbench: a leading-zero count bit, a lane's job-end parity, and an
   activation bit of a seventh column that this build does not have.
+- Case fp_special reaches the adder's sticky bit at its 16-place alignment step with two sums of
+  positive terms only, a tie at a distance of 16 places and a sum just above a tie at 19. A fault
+  there that shows only in a subtraction, or only at other distances, rests on the random data. A
+  bit-level copy of the adder in Python (a scratch script, not in the repository) replayed over every
+  add of the cases found that the same `!= 1` fault at the 8-place step changes only 6 of them.
 - The project's two cell counts differ by the tie cells (`scripts/count_cells.tcl` counts LEF class
   CORE only).
 - The ECO's clock leaf balance predicts its result from delays measured before its edits and measures
